@@ -1,0 +1,481 @@
+Herblay-RNC interface
+=====================
+
+This document gives what is seen at the pins and in the registers of
+Herblay-RNC, fully enough to verify the chip from. The arithmetic behind the
+speaker words is in the specification (Herblay-RNC specification, Number
+formats to Adaptation).
+
+Pins
+----
+
+The chip keeps the 64-lead pinout of the previous part, lead for lead. Leads
+are numbered counter-clockwise seen from above, starting at the southwest
+corner: south from west to east (1 to 16), east from south to north (17 to
+32), north from east to west (33 to 48) and west from north to south (49 to
+64). This table is the fixed input of the pad ring for every lane count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lead
+     - name
+     - dir
+     - lead
+     - name
+     - dir
+   * - 1
+     - ``clk``
+     - in
+     - 33
+     - NC
+     -
+   * - 2
+     - ``tdm_bclk``
+     - in
+     - 34
+     - VDD
+     -
+   * - 3
+     - ``tdm_fsync``
+     - in
+     - 35
+     - VSS
+     -
+   * - 4
+     - VDD
+     -
+     - 36
+     - NC
+     -
+   * - 5
+     - VSS
+     -
+     - 37
+     - IOVDD
+     -
+   * - 6
+     - ``tdm_din_ref``
+     - in
+     - 38
+     - IOVSS
+     -
+   * - 7
+     - ``tdm_din_err``
+     - in
+     - 39
+     - ``scan_out[0]``
+     - out
+   * - 8
+     - ``tdm_dout``
+     - out
+     - 40
+     - ``scan_out[1]``
+     - out
+   * - 9
+     - IOVDD
+     -
+     - 41
+     - ``scan_out[2]``
+     - out
+   * - 10
+     - IOVSS
+     -
+     - 42
+     - ``scan_out[3]``
+     - out
+   * - 11
+     - IOVDD
+     -
+     - 43
+     - ``scan_out[4]``
+     - out
+   * - 12
+     - IOVSS
+     -
+     - 44
+     - ``scan_out[5]``
+     - out
+   * - 13
+     - VDD
+     -
+     - 45
+     - ``scan_out[6]``
+     - out
+   * - 14
+     - VSS
+     -
+     - 46
+     - ``scan_out[7]``
+     - out
+   * - 15
+     - NC
+     -
+     - 47
+     - VDD
+     -
+   * - 16
+     - NC
+     -
+     - 48
+     - VSS
+     -
+   * - 17
+     - ``test_mode``
+     - in
+     - 49
+     - VDD
+     -
+   * - 18
+     - ``scan_en``
+     - in
+     - 50
+     - VSS
+     -
+   * - 19
+     - VDD
+     -
+     - 51
+     - NC
+     -
+   * - 20
+     - VSS
+     -
+     - 52
+     - NC
+     -
+   * - 21
+     - ``scan_in[0]``
+     - in
+     - 53
+     - IOVDD
+     -
+   * - 22
+     - ``scan_in[1]``
+     - in
+     - 54
+     - IOVSS
+     -
+   * - 23
+     - ``scan_in[2]``
+     - in
+     - 55
+     - ``spi_sck``
+     - in
+   * - 24
+     - ``scan_in[3]``
+     - in
+     - 56
+     - ``spi_csn``
+     - in
+   * - 25
+     - ``scan_in[4]``
+     - in
+     - 57
+     - ``spi_mosi``
+     - in
+   * - 26
+     - ``scan_in[5]``
+     - in
+     - 58
+     - ``spi_miso``
+     - out
+   * - 27
+     - ``scan_in[6]``
+     - in
+     - 59
+     - ``rst_n``
+     - in
+   * - 28
+     - ``scan_in[7]``
+     - in
+     - 60
+     - ``irq``
+     - out
+   * - 29
+     - VDD
+     -
+     - 61
+     - ``mute``
+     - out
+   * - 30
+     - VSS
+     -
+     - 62
+     - ``fault``
+     - out
+   * - 31
+     - ``bist_done``
+     - out
+     - 63
+     - VDD
+     -
+   * - 32
+     - ``bist_fail``
+     - out
+     - 64
+     - VSS
+     -
+
+NC leads have a pad with no connection to the core. Every output drives a
+10 pF board load. ``spi_miso`` is driven at all times and is low while
+``spi_csn`` is high.
+
+TDM port
+--------
+
+The hub drives ``tdm_bclk`` at 2.048 MHz and frames of 16 slots of 32 bits,
+512 bits a frame at 4 kHz. Let E(j) be the rising edge of ``tdm_bclk`` at
+which bit ``j`` of a frame (0 to 511) is sampled. ``tdm_fsync``,
+``tdm_din_ref`` and ``tdm_din_err`` are sampled at every rising edge.
+``tdm_fsync`` is high at E(0) alone. Bit ``j`` of slot ``i`` is frame bit
+``32 i + j``, most significant bit first. A sample is the slot's upper 24
+bits, and the lower 8 bits are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - slots
+     - contents
+   * - ``tdm_din_ref``
+     - 0 to 5
+     - accelerometer references 0 to 5
+   * - ``tdm_din_err``
+     - 0 to 3
+     - error microphones 0 to 3
+   * - ``tdm_dout``
+     - 8 to 11
+     - speaker words 0 to 3, 24 bits followed by 8 zero bits; all other slots zero
+
+``tdm_dout`` carries bit ``j`` of the outgoing frame from E(j-1) until E(j),
+so the hub samples it at E(j) together with its own inputs. The board budget
+is 220 ns of input delay and 240 ns of output delay against the pin.
+
+Frame lock
+~~~~~~~~~~
+
+After ``rst_n`` the port is unlocked. It locks when ``tdm_fsync`` is seen
+high at two edges exactly 512 edges apart, and words are handed to the core
+only while it is locked, starting with the frame whose E(0) confirmed the
+lock. While locked, ``tdm_fsync`` high at any other edge, or low at an
+expected E(0), unlocks the port and sets ``STATUS.SYNC``. The port then
+counts from the new ``tdm_fsync`` and locks again as above.
+
+Word transfer and frame start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At E(32 i + 31) of slot ``i`` = 0 to 5 the port hands the core the slot
+number, the reference of slot ``i`` and the microphone of slot ``i`` (zero
+for slots 4 and 5). The core accepts the words of one frame in slot order.
+After any core reset, after the memory clear, after a loss of lock and after
+any word out of order, it discards words until slot 0. An update starts when
+slots 0 to 5 of one frame have been accepted and ``CTRL.EN`` is set. The
+last reference bit is sampled at E(191). The speaker words of that update are
+ready within 1,500 ``clk`` cycles of E(191), well before slot 8 is sent from
+E(255), so they go out in slots 8 to 11 of the same frame.
+
+The port sends the last speaker words the core has handed over. They are zero
+after ``rst_n`` and while ``mute`` is high.
+
+SPI target
+----------
+
+SPI is mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck``, and
+``spi_miso`` changes on the falling edge. ``spi_sck`` runs at up to 10 MHz and
+only while ``spi_csn`` is low. Every transaction starts with an 8-bit command,
+most significant bit first: bit 7 is 1 for a read, bits 6 to 0 the register
+address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transaction
+     - bits after the command
+   * - write
+     - 32 data bits on ``spi_mosi``
+   * - read
+     - 8 dummy bits, then 32 data bits on ``spi_miso``
+   * - any other length
+     - ignored; a write takes effect only after its 32nd data bit
+
+Board budget: 45 ns of input delay, 35 ns of output delay for ``spi_miso``,
+against the pin. ``spi_csn`` stays high for at least 100 ns between
+transactions. The core applies a write at most 10 ``clk`` cycles after the
+last data bit, and samples a read's register at most 10 ``clk`` cycles after
+the command's last bit.
+
+Registers
+---------
+
+Addresses are 7 bits. Unlisted addresses read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x524E4301
+     - chip identifier
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x00000060
+     - [0] ``EN`` run updates, [1] ``ADAPT`` adapt coefficients, [2] ``MUTE`` force mute, [3] ``SRST`` soft reset (write 1, reads 0), [7:4] ``LSHIFT`` lattice forgetting shift ``s``
+   * - 0x02
+     - ``STATUS``
+     - R, W1C
+     - 0
+     - sticky: [0] ``OVR`` frame overrun, [1] ``SYNC`` TDM lock lost, [2] ``SAT`` speaker word clamped, [3] ``DROP`` transfer dropped, [4] ``MERR`` memory request refused, [5] ``UPD`` update done, [6] ``OUT`` speaker words ready; live: [8] ``CLR`` memory clear running, [9] ``MBUSY`` memory access pending, [10] ``BDONE`` BIST done, [11] ``BFAIL`` BIST fail, [12] ``RUN`` update running, [13] ``LOCK`` TDM locked
+   * - 0x03
+     - ``IRQEN``
+     - RW
+     - 0
+     - [6:0] interrupt enables, one for each sticky bit of ``STATUS``
+   * - 0x04 to 0x07
+     - ``MU0`` to ``MU3``
+     - RW
+     - 0
+     - step size of speaker 0 to 3: [16:0] mantissa, [27:24] shift
+   * - 0x08
+     - ``MADDR``
+     - RW
+     - 0
+     - [8:0] index, [13:12] space: 0 taps, 1 speaker coefficients, 2 lattice state
+   * - 0x09
+     - ``MWDATA``
+     - RW
+     - 0
+     - write data
+   * - 0x0A
+     - ``MCTRL``
+     - W, R
+     - 0
+     - write: [0] go, [1] write; read: [0] busy
+   * - 0x0B
+     - ``MRDATA``
+     - RO
+     - 0
+     - data of the last completed read
+   * - 0x0C
+     - ``FRAMES``
+     - RO
+     - 0
+     - updates started since the last core reset
+   * - 0x0D
+     - ``UCYCLES``
+     - RO
+     - 0
+     - ``clk`` cycles of the last update, from its start to its end
+
+Memory spaces
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - space
+     - index
+     - write
+     - read
+   * - 0 taps
+     - ``20 (4 j + s) + i``, 0 to 319
+     - every lane's coefficient memory at the index
+     - lane 0
+   * - 1 speaker coefficients
+     - ``72 s + k``, 0 to 287
+     - lane ``k mod N_LANES`` at ``320 + 4 (k div N_LANES) + s``
+     - the same word
+   * - 2 lattice state
+     - ``72 w + k``, 0 to 511
+     - refused, ``STATUS.MERR``
+     - the lattice state word
+
+An index outside the listed range is refused and sets ``STATUS.MERR``.
+
+Outputs
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - function
+   * - ``irq``
+     - high while any sticky ``STATUS`` bit is set with its ``IRQEN`` bit
+   * - ``mute``
+     - high while ``CTRL.MUTE`` is set, ``CTRL.EN`` is clear, ``STATUS.OVR`` or ``STATUS.SYNC`` is set, the port is unlocked, the memory clear runs, or the core is in reset
+   * - ``fault``
+     - high while ``STATUS.OVR`` or ``STATUS.SYNC`` is set
+   * - ``bist_done``, ``bist_fail``
+     - memory BIST result in ``bist`` mode, low in ``func`` mode
+
+``STATUS.UPD`` is set when an update has written its last coefficient, and
+``STATUS.OUT`` when the speaker words of an update are held for the TDM port.
+With ``IRQEN`` set, the rising edge of ``irq`` marks these events at the
+pins.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - memory write to a speaker coefficient while an update runs
+     - the access waits for the host phase and lands after the update's own write, so the host value stands and the next update starts from it
+   * - memory read while an update runs
+     - waits for the host phase and returns the word after this update
+   * - ``MCTRL`` go while ``MCTRL.busy``
+     - refused, ``STATUS.MERR``; the pending access completes
+   * - ``MCTRL`` go during the memory clear
+     - refused, ``STATUS.MERR``
+   * - register write or read during the memory clear
+     - accepted
+   * - SPI write whose last bit reaches the core during a core reset
+     - dropped; ``STATUS.DROP`` is set once the reset ends
+   * - SPI read whose command reaches the core during a core reset
+     - returns the data of the previous read; ``STATUS.DROP`` is set once the reset ends
+   * - soft reset inside an SPI transaction
+     - the SPI domain is not reset; the transaction completes under the rules above
+   * - ``rst_n`` low at any time inside an SPI transaction
+     - the whole transaction is ignored
+   * - TDM word during a core reset or the memory clear
+     - dropped; ``STATUS.DROP`` is set; frame assembly restarts at slot 0
+   * - frame complete while an update runs
+     - the new frame is dropped, ``STATUS.OVR`` is set and ``fault`` rises; the running update completes
+   * - frame complete with ``CTRL.EN`` clear
+     - dropped without a flag
+   * - write to ``STATUS`` and a new event on the same bit in the same cycle
+     - the bit stays set
+   * - write to ``CTRL.SRST`` together with other ``CTRL`` bits
+     - the soft reset wins, ``CTRL`` returns to its reset value
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+     - minimum length
+   * - ``rst_n`` low
+     - every domain and every register; ``tdm_dout``, ``irq``, ``fault`` low, ``mute`` high, ``spi_miso`` low; the memory clear follows the release
+     - 2 us
+   * - ``CTRL.SRST``
+     - every ``clk`` domain register and the memory clear, as after ``rst_n``; the TDM lock and the SPI domain are kept
+     - internal, 16 cycles, then 512 cycles of clear
+   * - ``spi_csn`` high
+     - SPI shifter and bit counter
+     - 100 ns
+
+The first transaction after ``rst_n`` rises is framed from its first bit,
+whatever the speed of ``spi_sck``.

@@ -1,0 +1,495 @@
+Herblay-RNC specification
+=========================
+
+Herblay-RNC is a road-noise cancellation processor for four speakers. Each
+4 kHz audio frame brings six accelerometer references and four error
+microphone samples over a TDM port. A least-squares lattice for each
+reference turns the references into 72 backward errors. Multiply-accumulate
+lanes form four speaker drives from those errors and adapt 288 speaker
+coefficients by filtered-x LMS through 16 secondary-path models. The chip is
+built in IHP SG13G2 as one flat design with a 64-pad ring, nine SRAM macros
+and about 30,000 standard cells, and runs from a 115.2 MHz core clock, which
+gives exactly 28,800 core cycles per frame.
+
+The ports, registers and host-visible behaviour are given in the interface
+document (Herblay-RNC interface). This document gives the arithmetic, the
+schedule, the memories, the internal structure, the clocks and resets, the
+test modes and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+     - clock
+   * - ``rnc_chip``
+     - pad ring, 64 I/O cells
+     - none
+   * - ``rnc_core``
+     - clock gates, clock muxes, reset synchronizers, unit instances
+     - all
+   * - ``tdm_port``
+     - TDM receive and transmit, frame lock, word crossings
+     - ``tdm_bclk``, ``clk``
+   * - ``spi_target``
+     - SPI mode 0 shifter, command framing, register crossings
+     - ``spi_sck``, ``clk``
+   * - ``csr``
+     - registers, interrupt, mute and fault outputs, soft reset
+     - ``clk``
+   * - ``sequencer``
+     - frame assembly, per-frame schedule, memory clear, host memory access
+     - ``clk``
+   * - ``lattice_engine``
+     - 6 x 12 lattice stages on one multiplier, state in the two-port macro
+     - ``clk`` (gated)
+   * - ``reciprocal``
+     - reciprocal of a stage energy, normalize, seed table, two Newton-Raphson steps
+     - ``clk`` (gated)
+   * - ``mac_lane``
+     - one 24x18 MAC, history and coefficient macros, address generation
+     - ``clk`` (gated, one gate a lane)
+   * - ``output_combine``
+     - sums the lanes' partial outputs, rounds, saturates, holds the speaker words
+     - ``clk``
+   * - ``mbist``
+     - March C- controller
+     - ``clk`` (gated)
+   * - ``mbist_collar``
+     - registered BIST controls and compare for one macro
+     - as its macro
+   * - ``sram_sp_512x32``, ``sram_tp_512x32``
+     - macro, capture registers, tie-offs, collar
+     - as the user
+   * - ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``
+     - cell wrappers
+     -
+
+The lane count is the parameter ``N_LANES`` of ``rnc_core`` (3 to 5). Lane
+``l`` owns the backward errors ``k`` with ``k mod N_LANES = l``. Its local
+index is ``e = k div N_LANES``, and it owns ``E(l) = ceil((72 - l) / N_LANES)``
+errors.
+
+Number formats
+--------------
+
+Every value is a two's complement integer with an implied binary point.
+``Qa.b`` has ``a`` integer bits including the sign and ``b`` fraction bits.
+Two operators are used throughout.
+
+- ``rnd(v, s)`` is ``floor((v + 2^(s-1)) / 2^s)`` for ``s >= 1``, that is an
+  arithmetic right shift with round half up. ``rnd(v, 0) = v``.
+- ``shf(v, s)`` is ``rnd(v, s)`` for ``s > 0`` and ``v * 2^(-s)`` for
+  ``s <= 0``.
+- ``satW(v)`` clamps ``v`` to ``[-2^(W-1), 2^(W-1) - 1]``.
+
+Intermediate products and sums are exact. Only the operators above lose
+bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - format
+   * - sample, forward error ``eta``, backward error ``psi``, microphone ``e``
+     - 24
+     - Q1.23
+   * - reflection coefficients ``KF``, ``KB``
+     - 32
+     - Q5.27
+   * - energies ``F``, ``B``
+     - 32, unsigned
+     - Q8.24, kept in ``[1, 2^32 - 1]``
+   * - conversion factor ``gamma``
+     - 32
+     - Q2.30, kept in ``[G_MIN, 2^30]``, ``G_MIN = 2^14``
+   * - reciprocal mantissa ``R``
+     - 24, unsigned
+     - ``1/E = R * 2^(1-p)`` for energy ``E`` (see Reciprocal)
+   * - block-floating quotient
+     - 26 mantissa, 6 exponent
+     - value ``mant * 2^(-1-p)``
+   * - secondary-path tap word ``T``
+     - 32
+     - Q2.30, the MAC uses ``T[31:14]`` (Q2.16)
+   * - speaker coefficient word ``W``
+     - 32
+     - Q4.28, the MAC uses ``W[31:14]`` (Q4.14)
+   * - step size
+     - 17-bit mantissa, 4-bit shift
+     - ``mu = mant * 2^(-17-shift)``
+   * - lane accumulator
+     - 48
+     - exact sum of 24x18 products
+
+Reciprocal
+----------
+
+The input is an energy ``E`` with ``1 <= E < 2^32``. The output is the pair
+``(R, p)`` with ``1/E`` in real terms equal to about ``R * 2^(1-p)``.
+
+1. ``p = floor(log2(E))``, 0 to 31.
+2. ``m = (E * 2^(31-p)) div 2^8``, so ``2^23 <= m < 2^24``.
+3. ``i = (m div 2^17) mod 64``, the six bits below the leading one.
+4. ``y0 = SEED[i]`` with ``SEED[i] = (2^31 div (129 + 2i) + 1) div 2``.
+5. Twice: ``d = (m * y) div 2^23``, ``c = 2^24 - d``, ``y = (y * c) div 2^23``.
+6. ``R = min(y, 2^23)``.
+
+All divisions here truncate. The result is within ``2^-21`` of ``1/m`` in
+relative terms for every input, and the unit is defined for every input from
+1 upward. The energy clamps below keep it from seeing zero.
+
+Lattice stage
+-------------
+
+The lattice is the a-priori least-squares lattice with error feedback. Each
+reference ``r`` (0 to 5) has 12 stages ``m`` (0 to 11), and each
+``(r, m)`` pair keeps seven state words. Stage ``m`` receives the forward
+error ``eta``, the backward error ``psi`` and the conversion factor ``gamma``
+of order ``m`` for the current frame and passes those of order ``m + 1`` to
+stage ``m + 1``. Stage 0 receives ``eta = psi = x``, the reference sample,
+and ``gamma = 2^30``.
+
+.. list-table:: Lattice state words, at address ``72 w + k`` with ``k = 12 r + m``
+   :header-rows: 1
+
+   * - ``w``
+     - name
+     - contents
+     - value after clear
+   * - 0
+     - ``KF``
+     - forward reflection coefficient
+     - 0
+   * - 1
+     - ``KB``
+     - backward reflection coefficient
+     - 0
+   * - 2
+     - ``F``
+     - forward error energy
+     - 1
+   * - 3
+     - ``B``
+     - backward error energy
+     - 1
+   * - 4
+     - ``PSD``
+     - ``psi`` of the previous frame, sign-extended
+     - 0
+   * - 5
+     - ``GD``
+     - ``gamma`` of the previous frame
+     - ``2^30``
+   * - 6
+     - ``VD``
+     - ``gamma psi / B`` of the previous frame, ``{p[5:0], mant[25:0]}``
+     - 0
+
+Addresses 504 to 511 are cleared to zero and are not used. With the
+forgetting factor ``lambda = 1 - 2^-s`` (``s`` from the register ``CTRL``),
+stage ``(r, m)`` computes, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - 1
+     - ``eta_next = sat24(eta + rnd(KF * PSD, 27))``
+   * - 2
+     - ``psi_next = sat24(PSD + rnd(KB * eta, 27))``
+   * - 3
+     - ``u = sat24(rnd(GD * eta, 30))``
+   * - 4
+     - ``F' = clampE(F - (F div 2^s) + rnd(u * eta, 22))``
+   * - 5
+     - ``t = sat24(rnd(gamma * psi, 30))``
+   * - 6
+     - ``B' = clampE(B - (B div 2^s) + rnd(t * psi, 22))``
+   * - 7
+     - ``(RF, pF) = recip(F')``, ``wm = sat26(rnd(u * RF, 21))``
+   * - 8
+     - ``KB' = sat32(KB - sat32(shf(wm * psi_next, pF - 3)))``
+   * - 9
+     - ``(RB, pB) = recip(B')``, ``vm = sat26(rnd(t * RB, 21))``
+   * - 10
+     - ``gamma_next = max(gamma - shf(t * vm, pB - 6), G_MIN)``
+   * - 11
+     - ``KF' = sat32(KF - sat32(shf(VD.mant * eta_next, VD.p - 3)))``
+   * - 12
+     - write ``KF'``, ``KB'``, ``F'``, ``B'``, ``psi``, ``gamma``, ``{pB, vm}``
+
+``clampE`` clamps to ``[1, 2^32 - 1]``. The backward error handed to the
+lanes for ``k = 12 r + m`` is ``psi``, the stage's input. The products ``u *
+eta`` and ``t * psi`` are never negative, and ``t * vm`` is never negative,
+so the energies only fall by the forgetting factor and ``gamma`` never
+rises.
+
+Each reflection coefficient has four integer bits above the sign, because in
+a least-squares lattice only the product of the two coefficients of a stage is
+bounded by one. A forward coefficient of 2 is exact for the input 1, 2, 4
+after a clear, and is carried without saturation. The energies are updated in
+time with the conversion factor, so that the backward energy after the input
+1, 2 is 0.2 and not the a-posteriori sum 0.04.
+
+The stages of one reference run in order, and the six references are
+interleaved on one multiplier (a 32 by 24 bit product). Steps 7 and 9 each
+use the reciprocal once, so a frame needs 144 reciprocals.
+
+Lanes
+-----
+
+Every lane holds two single-port macros.
+
+.. list-table:: Lane memories
+   :header-rows: 1
+
+   * - macro
+     - address
+     - contents
+   * - history
+     - ``20 e + j``, j = 0 to 19
+     - ring of the last 20 values of ``b_k`` for local error ``e``, sign-extended
+   * - coefficients
+     - ``20 (4 j + s) + i``, j, s = 0 to 3, i = 0 to 19
+     - tap ``i`` of the secondary path from speaker ``s`` to microphone ``j``
+   * - coefficients
+     - ``320 + 4 e + s``
+     - speaker coefficient ``W(s, k)`` for local error ``e``
+
+Updates are counted from zero after each core reset. In update ``n`` the
+value ``b_k(n)`` is written at ``20 e + (n mod 20)``, and ``b_k(n - i)`` is
+read from ``20 e + ((n - i) mod 20)``. Values before the first update are the
+zeros of the clear.
+
+Output
+~~~~~~
+
+For each speaker ``s`` every lane forms ``A(l, s) = sum over its k of
+W(s,k)[31:14] * b_k(n)``, exactly, in its 48-bit accumulator, with the
+coefficients from before this frame's adaptation. ``output_combine`` adds the
+lanes exactly and forms the speaker word ``y_s = sat24(rnd(sum over l of
+A(l, s), 14))``. A clamp sets ``STATUS.SAT``. The result does not depend on
+``N_LANES``.
+
+Adaptation
+~~~~~~~~~~
+
+When ``CTRL.ADAPT`` was set at the frame start, every lane does, for each
+owned ``k`` and each speaker ``s``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - 1
+     - for each microphone ``j``: ``xf(j) = sat18(rnd(sum over i of T(j,s,i)[31:14] * b_k(n - i), 23))``
+   * - 2
+     - ``g = sat24(rnd(sum over j of e_j * xf(j), 16))``
+   * - 3
+     - ``W(s,k)' = sat32(W(s,k) - rnd(MU_s.mant * g, 12 + MU_s.shift))``
+
+Here ``e_j`` is microphone ``j`` of the same frame. Every lane holds its own
+copy of all 320 taps.
+
+Frame schedule
+--------------
+
+The sequencer starts an update when slots 0 to 5 of one TDM frame have all
+been accepted (see the interface document for the rules). The update runs
+these phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - work
+     - cycles (N_LANES = 4)
+   * - lattice
+     - 72 stages, 6 references interleaved; each lane writes the errors it owns into its history
+     - to be measured
+   * - output
+     - each lane reads its coefficients and the new history entries, 4 speakers in turn; ``output_combine`` adds, rounds and saturates
+     - to be measured
+   * - adapt
+     - filtered errors and gradient steps, then the coefficient updates
+     - to be measured
+   * - host
+     - one queued memory access, then idle until the next frame
+     - rest of the frame
+
+Memory clear
+~~~~~~~~~~~~
+
+After every core reset the sequencer writes all 512 words of every macro in
+parallel, one address a cycle. Lane memories get zero. The lattice state gets
+the values in its table, so energies start at 1 and conversion factors at
+``2^30``. The clear takes 512 cycles.
+
+Internal interfaces
+-------------------
+
+Each SRAM wrapper registers its read data once in a capture register that
+sits at the macro's pins. A read requested at clock edge ``t`` is captured at
+edge ``t + 1`` and is usable by logic at edge ``t + 2``.
+
+.. list-table:: ``sram_sp_512x32``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``clk``
+     - in
+     - macro and capture clock
+   * - ``ce``, ``we``
+     - in
+     - access, and write when ``we``
+   * - ``addr[8:0]``, ``wdata[31:0]``
+     - in
+     - address, write data
+   * - ``rdata[31:0]``
+     - out
+     - capture register
+   * - ``bist_*``
+     - in, out
+     - BIST bus and fail flag (see Memory BIST)
+
+``sram_tp_512x32`` has a write port (``we``, ``waddr``, ``wdata``) on port A
+and a read port (``re``, ``raddr``, ``rdata``) on port B.
+
+.. list-table:: Backward-error bus, from ``lattice_engine`` to every lane
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``b_valid``
+     - one cycle per error
+   * - ``b_index[6:0]``
+     - ``k = 12 r + m``
+   * - ``b_data[23:0]``
+     - ``psi`` of stage ``(r, m)``
+
+The bus is registered at the lattice engine and again in each lane. Every
+error is sent exactly once per update, in any order.
+
+.. list-table:: Lane controls, from ``sequencer`` to every lane
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``clear``, ``clear_addr[8:0]``
+     - write zero at ``clear_addr`` in both macros
+   * - ``frame_ptr[4:0]``
+     - ``n mod 20``, steady during an update
+   * - ``out_start``
+     - start the output phase
+   * - ``adapt_start``, ``mic[95:0]``, ``mu``
+     - start the adaptation phase with the four microphone words and the step sizes
+   * - ``host_*``
+     - one memory access in the host phase
+   * - ``out_valid``, ``out_spk[1:0]``, ``out_acc[47:0]``
+     - lane output, one speaker a cycle, all lanes together
+   * - ``out_done``, ``adapt_done``
+     - phase complete (lane 0 is used; all lanes run the same count)
+
+Clocks
+------
+
+``clk`` is 115.2 MHz (8.68 ns) and enters at the southwest corner pad. The
+TDM bit clock ``tdm_bclk`` (2.048 MHz, 488.28 ns) and ``spi_sck`` (10 MHz at
+most) are asynchronous to ``clk`` and to each other.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test
+enable on ``test_mode``. Each lane, the lattice engine and the BIST
+controller has one. In ``bist`` mode every gate in front of a macro, a
+capture register or a collar is held open, and so is the controller's own.
+In the test modes ``clock_mux`` puts the ``tdm_bclk`` and ``spi_sck`` domains
+on ``clk``.
+
+Every crossing is one of these:
+
+- a held word qualified by a toggle that passes a ``sync_2ff``;
+- a level that passes a ``sync_2ff`` (the TDM frame lock, ``mute``);
+- a synchronized reset;
+- the static mode pins.
+
+Each is constrained by ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``. No crossing uses a clock group or a full false path.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - resets
+     - release
+     - minimum length
+   * - ``rst_n`` low
+     - every domain, at once
+     - ``clk`` and ``tdm_bclk`` domains through their own ``reset_sync``; SPI at once
+     - 2 us (four ``tdm_bclk`` periods)
+   * - soft reset (``CTRL.SRST``)
+     - the ``clk`` domain except the crossing flops
+     - after 16 cycles, then the memory clear
+     - 16 ``clk`` cycles, generated inside
+   * - ``spi_csn`` high
+     - the SPI shifter and bit counter
+     - at the falling edge of ``spi_csn``
+     - 100 ns
+
+The flops of every crossing (toggles, last-seen copies and held words) are
+reset by ``rst_n`` alone, on both sides, so a soft reset never splits a pair.
+A soft reset restarts the update count ``n`` at zero and the frame assembly,
+which then waits for slot 0.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+   * - ``func``
+     - 0
+     - 0
+     - 115.2 MHz
+   * - ``bist``
+     - 0
+     - 1
+     - 115.2 MHz
+   * - ``capture``
+     - 1
+     - 0
+     - 25 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - 25 MHz
+
+The scan enable of every scan flop is ``test_mode & scan_en``. In the test
+modes the reset synchronizers are bypassed by ``rst_n``.
+
+Memory BIST
+~~~~~~~~~~~
+
+``mbist`` runs March C- (10 operations a word) on all ``2 N_LANES + 1``
+macros in parallel from the release of reset in ``bist`` mode. A collar in
+each SRAM wrapper holds registered copies of the controller's address, data
+and controls and drives the macro's BIST port. The two-port macro is written
+on port A and read on port B. The collar compares the functional capture
+register with the expected data one cycle later and keeps a sticky fail flag.
+No BIST cell sits between a macro's ``DOUT`` and its capture register.
+``bist_done`` rises when the test is complete, and ``bist_fail`` is the OR of
+the collars' flags.
