@@ -397,7 +397,8 @@ Memory spaces
      - refused, ``STATUS.MERR``
      - the lattice state word
 
-An index outside the listed range is refused and sets ``STATUS.MERR``.
+Space 3 and an index outside the listed range are refused and set
+``STATUS.MERR``.
 
 Outputs
 -------
@@ -433,6 +434,10 @@ Requests that meet
      - the access waits for the host phase and lands after the update's own write, so the host value stands and the next update starts from it
    * - memory read while an update runs
      - waits for the host phase and returns the word after this update
+   * - write to ``MU0`` to ``MU3`` while an update runs
+     - the order is free: each coefficient update of that update uses either the old or the new step size, and the next update uses the new one
+   * - write to ``CTRL.ADAPT`` or ``CTRL.LSHIFT`` while an update runs
+     - both are sampled at the start of an update, so a write applies from the next update
    * - ``MCTRL`` go while ``MCTRL.busy``
      - refused, ``STATUS.MERR``; the pending access completes
    * - ``MCTRL`` go during the memory clear

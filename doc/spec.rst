@@ -237,6 +237,12 @@ after a clear, and is carried without saturation. The energies are updated in
 time with the conversion factor, so that the backward energy after the input
 1, 2 is 0.2 and not the a-posteriori sum 0.04.
 
+While a stage has seen fewer frames than its order, the exact least-squares
+solution itself has coefficients far above 16 and errors above full scale,
+so the clamps act in the first frames after a clear. In the workload case
+of the reference model, every clamp of ``KF`` and ``eta`` falls in those
+frames.
+
 The stages of one reference run in order, and the six references are
 interleaved on one multiplier (a 32 by 24 bit product). Steps 7 and 9 each
 use the reciprocal once, so a frame needs 144 reciprocals.

@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it, in passes on ordinary operation, on limits and mode changes, and on the
+budgets. A second review of the plan added cases 1 to 4 of the table below
+as D1 to D4. Each row gives the failing case, its severity, the fix and the
+test or run that covers it. The outcome of each covering run is in the
+section Results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The SPI reset was released by a synchronizer on ``spi_sck``, so the first read after ``rst_n`` (command 0x81) was framed from bit 2 as a write to register 0x04.
+     - high
+     - The SPI shifter and bit counter are reset asynchronously while ``rst_n`` is low or ``spi_csn`` is high. A transaction that overlaps ``rst_n`` low is ignored whole.
+     - Bench run ``resets``: ``rst_n`` released at its minimum length, then a write and a read at once at 10 MHz and at a slow ``spi_sck``; ``rst_n`` released at every bit position of a read.
+   * - R2
+     - In ``bist`` mode the clock gates followed their functional enables, so the capture registers stopped after the clear and every good die failed.
+     - high
+     - Every gate in front of a macro, capture register or collar, and the controller's own, is held open in ``bist`` mode. ``B_BIST_CLK`` shares the ``B_CLK`` net.
+     - Bench run ``bist`` on RTL and both netlists with no TDM traffic. The miscompare path is tested in the periphery unit bench with a corrupted memory model.
+   * - R3
+     - A soft reset cleared only the ``clk`` half of each toggle crossing, so a command fired twice and a speaker word was hidden.
+     - high
+     - Both halves of every crossing are reset by ``rst_n`` alone. Transfers during a reset or the memory clear are dropped and flagged.
+     - Bench run ``resets``: soft reset after odd and even counts of SPI transactions and frames, then a write right after the clear.
+   * - R4
+     - The rotated two-port macro's Metal4 supply pins ran parallel to the Metal5 stripes and got no via. The top metal directions were swapped.
+     - high
+     - The rotated macro's grid joins its Metal4 pins to TopMetal1 stripes. TopMetal1 is vertical and TopMetal2 horizontal.
+     - ``check_power_grid`` on every supply after the grid stage, a via count on each supply pin of that macro, and the sign-off grid, ir and lvs checks.
+   * - R5
+     - Energies cleared to zero asked the reciprocal for 1/0 in the first frame, and the coefficients blew up.
+     - medium
+     - The clear writes energy 1 (the smallest positive value) and conversion factor 1.0. Updates keep energies at 1 or above, and the reciprocal is defined for every input.
+     - Model test (zeros then a step) and bench run ``numerics``, with no unknown value after reset.
+   * - R6
+     - The plan's own rule picked ``N_LANES`` = 5, for which no floorplan existed.
+     - medium
+     - The floorplan scripts compute the grid for 3, 4 and 5 lanes.
+     - Synthesis counts at 3, 4 and 5 lanes recorded in the runs table, and the floorplan check at the chosen value.
+   * - R7
+     - The lane array did not fit its region with 20 um halos, and this kit's SRAMs failed global route with 20 um halos.
+     - medium
+     - 40 um halos, 10 um on pin edges, a core from the 52% rule, and lane bands that start at 60% or less.
+     - The floorplan check (band utilization) and global route of the placed design.
+   * - R8
+     - SRAM input hold fails at both corners, by up to 0.74 ns at the slow corner.
+     - medium
+     - Bit masks tied high, BIST data driven from one net, and hold closed by delay cells at the pins.
+     - A min-delay report to every SRAM input after the clock tree, at both corners, in ``func`` and ``bist``.
+   * - R9
+     - A large SRAM clock advance added to the register spread broke the 0.6 ns skew limit.
+     - medium
+     - The advance is at most 0.2 ns, and skew is budgeted as that plus the spread.
+     - The project's insertion and skew script at both corners, after the tree and after routing.
+   * - R10
+     - The test clock muxes, fed from a leaf or from the pad, broke insertion delay or hold in ``capture`` and ``shift``.
+     - medium
+     - The muxes take ``clk`` from a tree point with matching delay, and chains get lockup latches between clock branches.
+     - The insertion and skew script in ``shift``, and sign-off timing in ``capture`` and ``shift``.
+   * - R11
+     - ``tdm_dout`` launched on the falling edge left 4 ns after the 240 ns board budget.
+     - medium
+     - Every TDM input is sampled and ``tdm_dout`` launched on the rising edge of ``tdm_bclk``.
+     - Sign-off port timing of ``tdm_dout`` in ``func`` at the slow corner.
+   * - D1
+     - Pad order computed from the floorplan gives a different lead order at 5 lanes than at 4, so the chip would not fit the inherited board.
+     - high
+     - The lead table of the interface document (Pins) is a fixed input of the pad ring for every lane count.
+     - The floorplan check compares every placed pad with the lead table.
+   * - D2
+     - Saturating each reflection coefficient below 1 gives wrong least-squares errors, since only the product of a stage's two coefficients is bounded. After a clear, the input 1, 2, 4 needs a forward coefficient of 2.
+     - high
+     - Coefficients are Q5.27 and saturate only at the limits of that format. The stage multiplier is 32 by 24 bits.
+     - Model test against a floating-point least-squares lattice with rising amplitude.
+   * - D3
+     - Words crossed without their slot number, so a soft reset after slot 2 left the references shifted by three slots in every later update.
+     - high
+     - Each word crosses with its slot number. After any core reset the core discards words until slot 0 and starts an update only when slots 0 to 5 of one frame are accepted.
+     - Bench run ``resets``: soft reset just after the slot 2 word, then speaker words checked against the model.
+   * - D4
+     - Six state words without the conversion factor cannot give least-squares energies: after the input 1, 2 the first stage's backward energy was 0.04 instead of 0.2.
+     - high
+     - The a-priori lattice with error feedback, with the delayed conversion factor and the delayed quotient as state words (seven words, 504 of 512). The cycle budget is recomputed in the specification.
+     - Model test of the energies against a floating-point least-squares lattice, and bench runs ``workload`` and ``numerics``.

@@ -1,0 +1,81 @@
+include = "signoff/rnc_chip.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/rnc_chip/1_synth.v"
+odb = "build/rnc_chip/6_final.odb"
+gds = "build/rnc_chip/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rnc_chip_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rnc_chip_bist.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rnc_chip_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rnc_chip_shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "board reset, released in each domain by its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "the reset synchronizers are bypassed by rst_n in the test modes, so the tester controls reset directly"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "mode pins, held for the whole of a mode"
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# the locked board budgets name func alone; bist runs the same board
+[[timing.port]]
+name = ["tdm_fsync", "tdm_din_ref", "tdm_din_err", "tdm_dout"]
+modes = ["bist"]
+input_ns = [0.0, 220.0]
+output_ns = [0.0, 240.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000.0
+against = "pin"
+
+[[timing.port]]
+name = ["spi_csn", "spi_mosi", "spi_miso"]
+modes = ["bist"]
+input_ns = [0.0, 45.0]
+output_ns = [0.0, 35.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000.0
+against = "pin"
+
+# tester budget at the 40 ns scan clock
+[[timing.port]]
+name = ["*"]
+modes = ["capture", "shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10000.0
