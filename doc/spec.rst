@@ -499,3 +499,66 @@ register with the expected data one cycle later and keeps a sticky fail flag.
 No BIST cell sits between a macro's ``DOUT`` and its capture register.
 ``bist_done`` rises when the test is complete, and ``bist_fail`` is the OR of
 the collars' flags.
+
+Floorplan
+---------
+
+The die is square, with 16 pads of 80 um on each side and the corner cells
+of the kit's I/O library. The core is square and is sized so that the
+standard cells fill 52% of the core area left by the macros and their
+halos. The cell area counted for that is the synthesized area, with scan
+flops at their scan size and an allowance of about 1,000 delay cells at the
+SRAM inputs for hold. The floorplan script computes every size and position
+from the synthesized netlist and ``N_LANES``, and finds macros and pads by
+their instance names.
+
+Each lane is a tile of two facing single-port macros. The history macro
+sits above with its pins down, the coefficient macro below, mirrored, with
+its pins up, and the lane's logic fills the band between them. Lane tiles
+fill a grid from the northeast corner, row by row from east to west, two
+columns wide for 3 or 4 lanes and three for 5. The control region takes the
+southwest slot that the grid leaves and a column along the west edge. The
+two-port macro stands in that column, rotated so that its pins face east,
+with the lattice engine beside its pins. ``output_combine`` sits at the west
+edge of the lane array, between the rows of bands.
+
+Every macro has a 40 um halo, 10 um on its pin edge so that the capture
+flops stay close to the pins, and keeps its halo from the core edge as a
+channel for pad wiring. Each lane band starts at 60% utilization or less.
+The pad order is the lead table of the interface document for every lane
+count, so the floorplan fits the pinout and not the other way round.
+
+The read path budget sets the lane placement. A single-port macro's
+clock-to-output at the slow corner is 6.38 ns (two-port 6.56 ns). With the
+5% late derate, 0.3 ns of setup uncertainty and a scan flop's setup time,
+about 1.2 ns of the 8.68 ns period is left for the wire from the pin to the
+capture flop and for clock skew. Each ``DOUT`` bit therefore drives exactly
+one capture register, placed at the pin.
+
+Clock tree
+----------
+
+``clk`` enters at the southwest corner, the corner farthest from the lanes
+that hold most of the clock pins. A buffered trunk runs from the pad to the
+centre of the lane array, and the tree is built below its taps with a fanout
+of 8 at most, the kit's limit. The insertion delay budget is 0.4 ns for the
+pad, 1.2 ns for the trunk and 1.4 ns for five levels of leaf tree, 3.0 ns
+against the 3.5 ns limit. The SRAM clock pins hang on the register tree and
+are clocked at most 0.2 ns ahead of their lane flops, so that skew, 0.35 ns
+of register spread and at most 0.2 ns of advance, stays within 0.6 ns. The
+test clock muxes take ``clk`` from a point of the tree whose delay matches
+the rest, so that the muxed domains meet the same limits in ``capture`` and
+``shift``.
+
+Power grid
+----------
+
+The core ring is on TopMetal1 and TopMetal2 and is fed by the 8 VDD and VSS
+pad pairs. Stripes run on TopMetal1 (vertical) and TopMetal2 (horizontal),
+with Metal5 stripes (horizontal) below them and Metal1 follow-pin rails for
+the cells. The single-port macros' vertical Metal4 supply pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) are crossed by the Metal5 stripes. The rotated
+two-port macro has horizontal Metal4 pins, so its grid joins them straight to
+the TopMetal1 stripes. Signals use Metal1 to Metal5 only. The static drop
+limit is 3% (36 mV) on each rail at the sustained workload's activity,
+measured from the pads.

@@ -79,3 +79,8 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 10000.0
+
+[power]
+workload = "test=workload"
+from_ns = "frames_start_ns"
+to_ns = "frames_end_ns"

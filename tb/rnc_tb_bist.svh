@@ -1,0 +1,49 @@
+  task automatic run_bist();
+    longint      start;
+    longint      cycles;
+    logic [31:0] status;
+
+    watchdog_ns = 2.0e6;
+    test_mode = 1'b0;
+    scan_en = 1'b1;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      string what;
+      what = $sformatf("bist pass %0d", pass);
+      rst_n = 1'b0;
+      #(2000.0);
+      check(bist_done === 1'b0 && bist_fail === 1'b0, {what, ": bist_done and bist_fail low in reset"});
+      @(negedge clk);
+      rst_n = 1'b1;
+      start = cycle;
+
+      // March C- makes ten accesses to each of the 512 words
+      while (bist_done !== 1'b1 && cycle - start < 8000) begin
+        @(negedge clk);
+        if (bist_fail !== 1'b0) begin
+          fail($sformatf("%s: bist_fail high %0d cycles after reset", what, cycle - start));
+        end
+        if (bist_done === 1'b1 && cycle - start < 5120) begin
+          fail($sformatf("%s: bist_done after %0d cycles, fewer than ten per word", what, cycle - start));
+        end
+      end
+      cycles = cycle - start;
+      check(bist_done === 1'b1, $sformatf("%s: bist_done not seen within 8000 cycles", what));
+      check(cycles < 6000, $sformatf("%s: BIST took %0d cycles, limit 5999", what, cycles));
+      if (pass == 0) begin
+        $display("FIGURE bist_cycles %0d", cycles);
+      end
+      note($sformatf("%s: bist_done %0d cycles after rst_n", what, cycles));
+
+      repeat (500) begin
+        @(negedge clk);
+        if (bist_done !== 1'b1 || bist_fail !== 1'b0) begin
+          fail($sformatf("%s: bist_done %b bist_fail %b after completion", what, bist_done, bist_fail));
+        end
+      end
+      spi_read(REG_STATUS, status);
+      check(status[ST_BDONE] && !status[ST_BFAIL], $sformatf("%s: STATUS 0x%08h, want BDONE without BFAIL", what, status));
+      reg_expect(REG_ID, ID_VALUE, {what, ": ID readable in bist mode"});
+      check(tdm_dout === 1'b0 && irq === 1'b0 && fault === 1'b0, {what, ": tdm_dout, irq and fault low"});
+    end
+  endtask
