@@ -1,5 +1,5 @@
 module rnc_core #(
-  parameter int N_LANES = 4
+  parameter int N_LANES = 3
 ) (
   input  logic       clk,
   input  logic       rst_n,

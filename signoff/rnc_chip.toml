@@ -60,7 +60,6 @@ input_ns = [0.0, 220.0]
 output_ns = [0.0, 240.0]
 driver = "sg13g2_buf_4"
 load_ff = 10000.0
-against = "pin"
 
 [[timing.port]]
 name = ["spi_csn", "spi_mosi", "spi_miso"]
@@ -69,7 +68,6 @@ input_ns = [0.0, 45.0]
 output_ns = [0.0, 35.0]
 driver = "sg13g2_buf_4"
 load_ff = 10000.0
-against = "pin"
 
 # tester budget at the 40 ns scan clock
 [[timing.port]]

@@ -112,9 +112,11 @@
     sync_checks(frame, frame + 2, frames_before, "tdm_fsync at E(100)");
 
     // frame overrun: the core clock slows by eight during one update, so the next frame completes
-    // while it runs
+    // while it runs. adaptation is on for that update, because without it an update lasts about
+    // 900 cycles, which is over before the next frame even at an eighth of the clock
     nominal = clk_period;
     settle(frames_before, frame);
+    spi_write(REG_CTRL, 32'h63);
     wait_edge(frame, 185);
     clk_period = nominal * 8.0;
     wait_edge(frame + 1, 191);
@@ -125,6 +127,7 @@
     note($sformatf("overrun: STATUS 0x%08h with the slow clock", status));
     clk_period = nominal;
     wait_update_done("overrun", status);
+    spi_write(REG_CTRL, 32'h61);
     check(status[ST_OVR] && !status[ST_SYNC] && status[ST_LOCK] && !status[ST_DROP],
           $sformatf("overrun: STATUS 0x%08h, want OVR LOCK", status));
     frames_expect(frames_before + 1, "overrun, the dropped frame not counted");
