@@ -20,13 +20,6 @@ module lattice_engine (
   output logic         bist_fail
 );
 
-  // Each stage (r, m) is one instance of a fixed 44-cycle program that issues one
-  // multiply in each of 11 phases. Stage j = 6 m + r starts 11 j cycles after start,
-  // so the multiplier is busy every cycle and a reference sees its next stage 66
-  // cycles after the last one. An event at program slot s of stage j falls in window
-  // j + s div 11 at phase s mod 11, and finds its stage by that distance back from the
-  // head window. A multiply issued at slot c has its result in result_q at slot c + 6.
-
   localparam int ERRORS = 72;
   localparam int PHASES = 11;
   localparam int LAST_SLOT = 43;
@@ -61,11 +54,27 @@ module lattice_engine (
   localparam logic [30:0] GAMMA_ONE = 31'h40000000;
   localparam logic [30:0] GAMMA_MIN = 31'h00004000;
 
+  // Booth multiplier, whose constant row is the sum of -2^(2 j + 32) over the digits, modulo 2^56
+  localparam int DIGITS = 12;
+  localparam int ROWS = DIGITS + 1;
+  localparam int LEVELS = 5;
+  localparam logic [55:0] ROW_CONSTANT = 56'hAAAAAB00000000;
+
+  function automatic int rows_after(input int levels);
+    int count;
+    count = ROWS;
+    for (int l = 0; l < levels; l++) begin
+      count = (count / 3) * 2 + (count % 3);
+    end
+    return count;
+  endfunction
+
   logic              busy;
   logic [3:0]        phase;
   logic [2:0]        head_ref;
   logic [3:0]        head_stage;
   logic              last_cycle;
+  logic              begin_update;
   logic [3:0]        forget_shift;
 
   logic [3:0]        slot_valid;
@@ -78,7 +87,8 @@ module lattice_engine (
   logic [1:0][23:0]  u_hold;
   logic [2:0][23:0]  t_hold;
   logic [25:0]       vm_hold;
-  logic [31:0]       temp;
+  logic [31:0]       word_hold;
+  logic [31:0]       energy_shift;
   logic [4:0]        pf_hold;
   logic [4:0]        pb_hold;
   logic [5:0]        vdp_hold;
@@ -104,30 +114,39 @@ module lattice_engine (
   logic [1:0]        host_stage;
 
   logic              recip_valid;
+  logic              recip_ready;
   logic [23:0]       recip_mant;
   logic [4:0]        recip_exp;
 
   logic [31:0]       operand_a_next;
   logic [23:0]       operand_b_next;
   logic [6:0]        shift_next;
-  logic [32:0]       extra_next;
+  logic [32:0]       addend_next;
   logic [2:0]        limit_next;
   logic              negate_next;
   logic [32:0]       energy_decay;
 
   logic signed [31:0] operand_a;
   logic signed [23:0] operand_b;
-  logic signed [40:0] partial_low;
-  logic signed [40:0] partial_middle;
-  logic signed [39:0] partial_high;
-  logic signed [55:0] product;
+  logic [24:0]        recode;
+  logic [32:0]        wide_a;
+  logic [11:0]        negative;
+  logic [12:0]        carry_bits;
+  logic [11:0][32:0]  selected;
+  logic [32:0]        pick;
+  logic [57:0]        row_bits;
+  logic [57:0]        placed;
+  logic [55:0]        rows [0:12];
+  logic [55:0]        next_rows [0:12];
+  logic [55:0]        partial_sum;
+  logic [55:0]        partial_carry;
   logic signed [55:0] product_q;
   logic [6:0]         shift_q;
   logic signed [63:0] shifted;
   logic               shifted_high;
   logic               shifted_low;
-  logic [33:0]        quotient_q;
-  logic [32:0]        extra_q;
+  logic [33:0]        scaled_q;
+  logic [32:0]        addend_q;
   logic [2:0]         limit_q;
   logic               negate_q;
   logic [35:0]        sum;
@@ -155,7 +174,22 @@ module lattice_engine (
     end
   end
 
+  // Each stage (r, m) is one instance of a fixed 44-cycle program that issues one
+  // multiply in each of 11 phases. Stage j = 6 m + r starts 11 j cycles after start,
+  // so the multiplier is busy every cycle and a reference sees its next stage 66
+  // cycles after the last one. An event at program slot s of stage j falls in window
+  // j + s div 11 at phase s mod 11, and finds its stage by that distance back from the
+  // head window. A multiply issued at slot c has its result in result_q at slot c + 6,
+  // and a read requested at slot c is in rdata at slot c + 3.
+  //
+  //   issue   t 1, u 3, eta_next 6, B' 7, psi_next 10, F' 11, KF' 19, vm 27, wm 31,
+  //           gamma_next 35, KB' 37
+  //   read    GD 0, PSD 2, KF 3, B 6, KB 7, F 9, PSD 10, VD 16, KF 19, KB 37
+  //   write   GD 4, PSD 12, B 13, F 17, KF 25, VD 33, KB 43 (macro edge)
+  //   other   energies to the reciprocal 13 and 17, RB 27 and RF 31 back, b_k 12
+
   // schedule counters
+  assign begin_update = !busy && start && !clear;
   assign last_cycle = busy && (head_stage == LAST_STAGE) && (head_ref == LAST_REF) && (phase == LAST_PHASE);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -172,7 +206,7 @@ module lattice_engine (
         phase <= '0;
         head_ref <= '0;
         head_stage <= '0;
-        if (start && !clear) begin
+        if (begin_update) begin
           busy <= 1'b1;
           forget_shift <= lshift;
         end
@@ -199,7 +233,7 @@ module lattice_engine (
       psi_ctx <= '0;
       gamma_ctx <= '0;
     end else if (!busy) begin
-      if (start) begin
+      if (begin_update) begin
         for (int r = 0; r < 6; r++) begin
           eta_ctx[r] <= x_ref[24 * r +: 24];
           psi_ctx[r] <= x_ref[24 * r +: 24];
@@ -231,7 +265,8 @@ module lattice_engine (
       u_hold <= '0;
       t_hold <= '0;
       vm_hold <= '0;
-      temp <= '0;
+      word_hold <= '0;
+      energy_shift <= '0;
       pf_hold <= '0;
       pb_hold <= '0;
       vdp_hold <= '0;
@@ -249,12 +284,15 @@ module lattice_engine (
         vm_hold <= result_q[25:0];
       end
       if ((phase == 4'd5) || (phase == 4'd1) || (phase == 4'd9)) begin
-        temp <= rdata;
+        word_hold <= rdata;
       end
-      if (phase == 4'd9) begin
+      if ((phase == 4'd1) || (phase == 4'd9)) begin
+        energy_shift <= rdata >> forget_shift;
+      end
+      if ((phase == 4'd9) && recip_ready) begin
         pf_hold <= recip_exp;
       end
-      if (phase == 4'd5) begin
+      if ((phase == 4'd5) && recip_ready) begin
         pb_hold <= recip_exp;
       end
       if (phase == 4'd8) begin
@@ -282,7 +320,7 @@ module lattice_engine (
 
   assign read_addr = {6'd0, read_plan[4:2]} * 9'd72 + {2'd0, slot_index[read_plan[1:0]]};
 
-  // idle slots read the unused top word, so the capture register never holds an unread value
+  // idle slots read word 511, which no update writes
   assign engine_raddr = (read_plan[5] && slot_valid[read_plan[1:0]]) ? read_addr : 9'd511;
 
   // state writes {used, word, back, source}, one cycle ahead of the macro edge
@@ -396,7 +434,7 @@ module lattice_engine (
     .rst_n     (rst_n),
     .in_valid  (recip_valid),
     .energy    (result_q),
-    .out_valid (),
+    .out_valid (recip_ready),
     .mant      (recip_mant),
     .exp       (recip_exp)
   );
@@ -452,7 +490,7 @@ module lattice_engine (
       // KF PSD
       4'd6: begin
         operand_a_next = rdata;
-        operand_b_next = temp[23:0];
+        operand_b_next = word_hold[23:0];
       end
       // t psi, backward energy
       4'd7: begin
@@ -495,15 +533,15 @@ module lattice_engine (
   end
 
   // addend, sign and limit by phase of the shifter
-  assign energy_decay = {1'b0, temp} - {1'b0, temp >> forget_shift};
+  assign energy_decay = {1'b0, word_hold} - {1'b0, energy_shift};
 
   always_comb begin
-    extra_next = '0;
+    addend_next = '0;
     negate_next = 1'b0;
     case (phase)
       // KF update
       4'd0: begin
-        extra_next = {rdata[31], rdata};
+        addend_next = {rdata[31], rdata};
         negate_next = 1'b1;
         limit_next = LIMIT_32;
       end
@@ -513,12 +551,12 @@ module lattice_engine (
       end
       // psi_next
       4'd2: begin
-        extra_next = {rdata[31], rdata};
+        addend_next = {rdata[31], rdata};
         limit_next = LIMIT_24;
       end
       // forward energy
       4'd3: begin
-        extra_next = energy_decay;
+        addend_next = energy_decay;
         limit_next = LIMIT_ENERGY;
       end
       // t
@@ -527,7 +565,7 @@ module lattice_engine (
       end
       // conversion factor
       4'd5: begin
-        extra_next = {2'd0, gamma_ctx[3]};
+        addend_next = {2'd0, gamma_ctx[3]};
         negate_next = 1'b1;
         limit_next = LIMIT_GAMMA;
       end
@@ -537,7 +575,7 @@ module lattice_engine (
       end
       // KB update
       4'd7: begin
-        extra_next = {rdata[31], rdata};
+        addend_next = {rdata[31], rdata};
         negate_next = 1'b1;
         limit_next = LIMIT_32;
       end
@@ -547,36 +585,80 @@ module lattice_engine (
       end
       // eta_next
       4'd9: begin
-        extra_next = {{9{eta_ctx[0][23]}}, eta_ctx[0]};
+        addend_next = {{9{eta_ctx[0][23]}}, eta_ctx[0]};
         limit_next = LIMIT_24;
       end
       // backward energy
       default: begin
-        extra_next = energy_decay;
+        addend_next = energy_decay;
         limit_next = LIMIT_ENERGY;
       end
     endcase
   end
 
-  // multiplier, three partial products of 32 x 8 added in the second stage
-  assign product = $signed({partial_high, 16'd0}) + $signed({{7{partial_middle[40]}}, partial_middle, 8'd0}) + $signed({{15{partial_low[40]}}, partial_low});
+  // Radix-4 Booth digits of B select 0, A or 2A, inverted when negative. Each row's sign
+  // extension is replaced by an inverted top bit and one constant row, and the +1 of a
+  // negative row rides in the free low bits of the next row (the last one in the constant).
+  assign recode = {operand_b, 1'b0};
+  assign wide_a = {operand_a[31], operand_a};
+  assign carry_bits = {negative, 1'b0};
+
+  always_comb begin
+    for (int j = 0; j < DIGITS; j++) begin
+      negative[j] = recode[2 * j + 2];
+      if ((recode[2 * j +: 3] == 3'b011) || (recode[2 * j +: 3] == 3'b100)) begin
+        selected[j] = {wide_a[31:0], 1'b0} ^ {33{negative[j]}};
+      end else if (recode[2 * j] ^ recode[2 * j + 1]) begin
+        selected[j] = wide_a ^ {33{negative[j]}};
+      end else begin
+        selected[j] = {33{negative[j]}};
+      end
+    end
+  end
+
+  // carry-save reduction, 13 rows to 2 in five levels of full adders
+  always_comb begin
+    for (int j = 0; j < DIGITS; j++) begin
+      pick = selected[j];
+      row_bits = '0;
+      row_bits[34:2] = {~pick[32], pick[31:0]};
+      row_bits[0] = carry_bits[j];
+      placed = row_bits << (2 * j);
+      rows[j] = placed[57:2];
+    end
+    rows[DIGITS] = ROW_CONSTANT;
+    rows[DIGITS][2 * DIGITS - 2] = negative[DIGITS - 1];
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int t = 0; t < rows_after(level) / 3; t++) begin
+        next_rows[2 * t] = rows[3 * t] ^ rows[3 * t + 1] ^ rows[3 * t + 2];
+        next_rows[2 * t + 1] = ((rows[3 * t] & rows[3 * t + 1]) | (rows[3 * t] & rows[3 * t + 2]) | (rows[3 * t + 1] & rows[3 * t + 2])) << 1;
+      end
+      for (int p = 0; p < rows_after(level) % 3; p++) begin
+        next_rows[2 * (rows_after(level) / 3) + p] = rows[3 * (rows_after(level) / 3) + p];
+      end
+      for (int j = rows_after(level + 1); j < ROWS; j++) begin
+        next_rows[j] = '0;
+      end
+      for (int j = 0; j < ROWS; j++) begin
+        rows[j] = next_rows[j];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_a <= '0;
       operand_b <= '0;
-      partial_low <= '0;
-      partial_middle <= '0;
-      partial_high <= '0;
+      partial_sum <= '0;
+      partial_carry <= '0;
       product_q <= '0;
       shift_q <= '0;
     end else begin
       operand_a <= operand_a_next;
       operand_b <= operand_b_next;
-      partial_low <= operand_a * $signed({1'b0, operand_b[7:0]});
-      partial_middle <= operand_a * $signed({1'b0, operand_b[15:8]});
-      partial_high <= operand_a * $signed(operand_b[23:16]);
-      product_q <= product;
+      partial_sum <= rows[0];
+      partial_carry <= rows[1];
+      product_q <= partial_sum + partial_carry;
       shift_q <= shift_next;
     end
   end
@@ -590,26 +672,26 @@ module lattice_engine (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      quotient_q <= '0;
-      extra_q <= '0;
+      scaled_q <= '0;
+      addend_q <= '0;
       limit_q <= LIMIT_24;
       negate_q <= 1'b0;
     end else begin
       if (shifted_high) begin
-        quotient_q <= 34'h0FFFFFFFE;
+        scaled_q <= 34'h0FFFFFFFE;
       end else if (shifted_low) begin
-        quotient_q <= 34'h2FFFFFFFF;
+        scaled_q <= 34'h2FFFFFFFF;
       end else begin
-        quotient_q <= shifted[33:0];
+        scaled_q <= shifted[33:0];
       end
-      extra_q <= extra_next;
+      addend_q <= addend_next;
       limit_q <= limit_next;
       negate_q <= negate_next;
     end
   end
 
   // round and add: (2 x + q + 1) div 2, or (2 x - q) div 2 when negated
-  assign sum = {{2{extra_q[32]}}, extra_q, 1'b1} + ({{2{quotient_q[33]}}, quotient_q} ^ {36{negate_q}});
+  assign sum = {{2{addend_q[32]}}, addend_q, 1'b1} + ({{2{scaled_q[33]}}, scaled_q} ^ {36{negate_q}});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

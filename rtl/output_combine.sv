@@ -84,7 +84,11 @@ module output_combine #(
       out_ready <= 1'b0;
       evt_sat <= 1'b0;
       if (store) begin
-        spk_words[24 * speaker +: 24] <= word;
+        for (int slot = 0; slot < 4; slot++) begin
+          if (speaker == 2'(slot)) begin
+            spk_words[24 * slot +: 24] <= word;
+          end
+        end
         out_ready <= (speaker == 2'd3);
         evt_sat <= clamp;
       end

@@ -8,6 +8,21 @@ module reciprocal (
   output logic [4:0]  exp
 );
 
+  // Booth multiplier, whose constant row is the sum of -2^(2 j + 25) over the digits, modulo 2^48
+  localparam int DIGITS = 13;
+  localparam int ROWS = DIGITS + 1;
+  localparam int LEVELS = 6;
+  localparam logic [47:0] ROW_CONSTANT = 48'h555556000000;
+
+  function automatic int rows_after(input int levels);
+    int count;
+    count = ROWS;
+    for (int l = 0; l < levels; l++) begin
+      count = (count / 3) * 2 + (count % 3);
+    end
+    return count;
+  endfunction
+
   logic [4:0]  lead;
   logic [31:0] normalized;
   logic        norm_valid;
@@ -27,9 +42,18 @@ module reciprocal (
   logic [23:0] m1_m;
   logic [23:0] m1_y;
   logic [4:0]  m1_p;
-  logic [31:0] m1_low;
-  logic [31:0] m1_middle;
-  logic [31:0] m1_high;
+  logic [26:0] recode;
+  logic [25:0] wide_a;
+  logic [12:0] negative;
+  logic [13:0] carry_bits;
+  logic [12:0][25:0] selected;
+  logic [25:0] pick;
+  logic [49:0] row_bits;
+  logic [49:0] placed;
+  logic [47:0] rows [0:13];
+  logic [47:0] next_rows [0:13];
+  logic [47:0] m1_sum;
+  logic [47:0] m1_carry;
   logic [47:0] product;
 
   logic        m2_valid;
@@ -173,7 +197,54 @@ module reciprocal (
     end
   end
 
-  // partial products
+  // Radix-4 Booth digits of b select 0, a or 2a, inverted when negative. Each row's sign
+  // extension is replaced by an inverted top bit and one constant row, and the +1 of a
+  // negative row rides in the free low bits of the next row. The top digit is never negative.
+  assign recode = {2'b00, x_b, 1'b0};
+  assign wide_a = {2'b00, x_a};
+  assign carry_bits = {negative, 1'b0};
+
+  always_comb begin
+    for (int j = 0; j < DIGITS; j++) begin
+      negative[j] = recode[2 * j + 2];
+      if ((recode[2 * j +: 3] == 3'b011) || (recode[2 * j +: 3] == 3'b100)) begin
+        selected[j] = {wide_a[24:0], 1'b0} ^ {26{negative[j]}};
+      end else if (recode[2 * j] ^ recode[2 * j + 1]) begin
+        selected[j] = wide_a ^ {26{negative[j]}};
+      end else begin
+        selected[j] = {26{negative[j]}};
+      end
+    end
+  end
+
+  // carry-save reduction, 14 rows to 2 in six levels of full adders
+  always_comb begin
+    for (int j = 0; j < DIGITS; j++) begin
+      pick = selected[j];
+      row_bits = '0;
+      row_bits[27:2] = {~pick[25], pick[24:0]};
+      row_bits[0] = carry_bits[j];
+      placed = row_bits << (2 * j);
+      rows[j] = placed[49:2];
+    end
+    rows[DIGITS] = ROW_CONSTANT;
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int t = 0; t < rows_after(level) / 3; t++) begin
+        next_rows[2 * t] = rows[3 * t] ^ rows[3 * t + 1] ^ rows[3 * t + 2];
+        next_rows[2 * t + 1] = ((rows[3 * t] & rows[3 * t + 1]) | (rows[3 * t] & rows[3 * t + 2]) | (rows[3 * t + 1] & rows[3 * t + 2])) << 1;
+      end
+      for (int p = 0; p < rows_after(level) % 3; p++) begin
+        next_rows[2 * (rows_after(level) / 3) + p] = rows[3 * (rows_after(level) / 3) + p];
+      end
+      for (int j = rows_after(level + 1); j < ROWS; j++) begin
+        next_rows[j] = '0;
+      end
+      for (int j = 0; j < ROWS; j++) begin
+        rows[j] = next_rows[j];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m1_valid <= 1'b0;
@@ -181,23 +252,21 @@ module reciprocal (
       m1_m <= '0;
       m1_y <= '0;
       m1_p <= '0;
-      m1_low <= '0;
-      m1_middle <= '0;
-      m1_high <= '0;
+      m1_sum <= '0;
+      m1_carry <= '0;
     end else begin
       m1_valid <= x_valid;
       m1_pass <= x_pass;
       m1_m <= x_m;
       m1_y <= x_b;
       m1_p <= x_p;
-      m1_low <= {8'd0, x_a} * {24'd0, x_b[7:0]};
-      m1_middle <= {8'd0, x_a} * {24'd0, x_b[15:8]};
-      m1_high <= {8'd0, x_a} * {24'd0, x_b[23:16]};
+      m1_sum <= rows[0];
+      m1_carry <= rows[1];
     end
   end
 
   // product, divided by 2^23
-  assign product = {m1_high, 16'd0} + {8'd0, m1_middle, 8'd0} + {16'd0, m1_low};
+  assign product = m1_sum + m1_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

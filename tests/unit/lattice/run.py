@@ -11,7 +11,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[3]
 HERE = Path(__file__).resolve().parent
 BUILD = ROOT / "build" / "unit_lattice"
-SRAM_MODELS = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
+LIBS = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2" / "libs.ref"
+SRAM_MODELS = LIBS / "sg13g2_sram" / "verilog"
+CELL_MODELS = LIBS / "sg13g2_stdcell" / "verilog"
+SLOW_LIBERTY = LIBS / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib"
 
 sys.path.insert(0, str(ROOT / "model"))
 import rnc_model as model  # noqa: E402
@@ -153,7 +156,8 @@ def check_sweep():
 # lattice vectors
 
 def lattice_frames(rng):
-    # (x, lshift, reset and clear first, host read during the update)
+    # (x, lshift, reset and clear first, host read during the update); after the first
+    # reset the cleared state is read back, after the later ones the update starts at once
     def rand_x():
         return [rng.randrange(NEGATIVE_FULL_SCALE, FULL_SCALE + 1) for _ in range(6)]
 
@@ -209,7 +213,8 @@ def write_lattice_vectors(rng):
             state = list(clear_state)
         b, state = model.lattice_frame(x, state, shift)
         x_lines += ["%06x" % (v & 0xFFFFFF) for v in x]
-        control_lines.append("%02x" % (shift | (reset << 4) | (host << 5)))
+        quick_start = reset and len(control_lines) > 0
+        control_lines.append("%02x" % (shift | (reset << 4) | (host << 5) | (quick_start << 6)))
         b_lines += ["%06x" % (v & 0xFFFFFF) for v in b]
         state_lines += ["%08x" % (w & 0xFFFFFFFF) for w in state]
     for name, lines in (("x", x_lines), ("control", control_lines), ("b", b_lines), ("state", state_lines)):
@@ -257,11 +262,54 @@ def icarus_build(top, sources, directory):
     return run(command, directory, "build.log")
 
 
+# the wrapper is left as a black box, and its RTL is used again in the netlist simulation
+SRAM_BLACK_BOX = """(* blackbox *)
+module sram_tp_512x32 (
+  input logic clk, input logic we, input logic [8:0] waddr, input logic [31:0] wdata,
+  input logic re, input logic [8:0] raddr, output logic [31:0] rdata,
+  input logic bist_mode, input logic [14:0] bist_bus, input logic bist_clear, output logic bist_fail
+);
+endmodule
+"""
+
+
+def gate_level(frames):
+    directory = BUILD / "gate"
+    directory.mkdir(parents=True, exist_ok=True)
+    (directory / "sram_black_box.sv").write_text(SRAM_BLACK_BOX)
+    script = "\n".join([
+        "read_slang %s %s sram_black_box.sv --top lattice_engine" % (ROOT / "rtl" / "reciprocal.sv",
+                                                                   ROOT / "rtl" / "lattice_engine.sv"),
+        "synth -top lattice_engine -flatten",
+        "dfflibmap -liberty %s" % SLOW_LIBERTY,
+        "abc -D 8680 -liberty %s" % SLOW_LIBERTY,
+        "opt_clean -purge",
+        "write_verilog -noattr lattice_engine_netlist.v",
+    ])
+    (directory / "synth.ys").write_text(script + "\n")
+    os.environ.setdefault("TMPDIR", "/tmp")
+    code, text = run(["yosys", "-q", "synth.ys"], directory, "yosys.log")
+    if not built("netlist synthesis", code, text):
+        return False
+    sources = [directory / "lattice_engine_netlist.v", CELL_MODELS / "sg13g2_stdcell.v", CELL_MODELS / "sg13g2_udp.v"]
+    sources += ENGINE_SOURCES[2:] + [HERE / "tb_lattice_engine.sv"]
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DGATE_LEVEL", "-s", "tb_lattice_engine",
+               "-o", str(directory / "tb_lattice_engine.vvp")] + [str(s) for s in sources]
+    code, text = run(command, directory, "build.log")
+    if not built("netlist build (icarus)", code, text):
+        return False
+    code, text = run(["vvp", "-n", str(directory / "tb_lattice_engine.vvp"), "+frames=%d" % frames], BUILD,
+                     "icarus_netlist.log")
+    return verdict("netlist (icarus, 4-state)", code, text, r"RESULT .*")
+
+
 def main():
     parser = argparse.ArgumentParser(description="lattice engine and reciprocal unit tests")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--no-sweep", action="store_true", help="skip the exhaustive mantissa sweep")
     parser.add_argument("--no-icarus", action="store_true", help="skip the four-state run")
+    parser.add_argument("--gate", type=int, default=0, metavar="FRAMES",
+                        help="also synthesize the engine and simulate its netlist for this many frames")
     args = parser.parse_args()
 
     BUILD.mkdir(parents=True, exist_ok=True)
@@ -271,6 +319,16 @@ def main():
     vectors = write_recip_vectors(rng)
     frames, covered = write_lattice_vectors(rng)
     results.append(covered)
+
+    # lint of the two modules; unused bits of intermediate vectors are expected
+    code, text = run(["verilator", "--lint-only", "-Wall", "-Wno-UNUSEDSIGNAL", "-DFUNCTIONAL",
+                      "--top-module", "lattice_engine"] + [str(s) for s in ENGINE_SOURCES], BUILD, "lint.log")
+    own = [line for line in text.splitlines()
+           if line.startswith("%") and ("lattice_engine.sv" in line or "reciprocal.sv" in line)]
+    print("%-28s %s  %d warnings in lattice_engine.sv and reciprocal.sv" % ("lint", "FAIL" if own else "pass", len(own)))
+    for line in own:
+        print("    " + line)
+    results.append(not own)
 
     recip_sources = [ROOT / "rtl" / "reciprocal.sv", HERE / "tb_reciprocal.sv"]
     engine_sources = ENGINE_SOURCES + [HERE / "tb_lattice_engine.sv"]
@@ -293,14 +351,24 @@ def main():
                      "verilator_lattice.log")
     results.append(verdict("lattice (verilator)", code, text, r"RESULT .*"))
 
-    # four-state run
+    # four-state runs
     if not args.no_icarus:
+        directory = BUILD / "icarus_reciprocal"
+        code, text = icarus_build("tb_reciprocal", recip_sources, directory)
+        results.append(built("reciprocal build (icarus)", code, text))
+        code, text = run(["vvp", "-n", str(directory / "tb_reciprocal.vvp"), "+vectors=%d" % vectors], BUILD,
+                         "icarus_reciprocal.log")
+        results.append(verdict("reciprocal (icarus, 4-state)", code, text, r"RESULT .*"))
+
         directory = BUILD / "icarus_lattice"
         code, text = icarus_build("tb_lattice_engine", engine_sources, directory)
         results.append(built("lattice build (icarus)", code, text))
         code, text = run(["vvp", "-n", str(directory / "tb_lattice_engine.vvp"), "+frames=%d" % frames], BUILD,
                          "icarus_lattice.log")
         results.append(verdict("lattice (icarus, 4-state)", code, text, r"RESULT .*"))
+
+    if args.gate:
+        results.append(gate_level(args.gate))
 
     if all(results):
         print("all unit tests passed")

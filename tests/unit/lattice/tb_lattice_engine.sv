@@ -90,7 +90,8 @@ module tb_lattice_engine;
     end
   end
 
-  // the reciprocal must never see inputs 3, 6 or 9 cycles apart
+  // the reciprocal must never see inputs 3, 6 or 9 cycles apart (not visible in a netlist)
+`ifndef GATE_LEVEL
   always @(posedge clk) begin
     recip_history <= {recip_history[10:0], dut.u_recip.in_valid === 1'b1};
     if ((dut.u_recip.in_valid === 1'b1) && (recip_history[2] || recip_history[5] || recip_history[8])) begin
@@ -98,6 +99,7 @@ module tb_lattice_engine;
       $display("ERROR reciprocal input spacing at %0t", $time);
     end
   end
+`endif
 
   // backward errors and done
   always @(posedge clk) begin
@@ -154,7 +156,7 @@ module tb_lattice_engine;
     end
   endtask
 
-  task automatic reset_and_clear;
+  task automatic reset_and_clear(input logic check_clear);
     x_check = 1'b0;
     rst_n = 1'b0;
     repeat (4) @(negedge clk);
@@ -168,13 +170,15 @@ module tb_lattice_engine;
     end
     clear = 1'b0;
     repeat (3) @(negedge clk);
-    host_count = 0;
-    read_state();
-    for (int a = 0; a < WORDS; a++) begin
-      checks = checks + 1;
-      if (host_word[a] !== clear_mem[a]) begin
-        state_errors = state_errors + 1;
-        $display("ERROR clear word %0d got %08x expected %08x", a, host_word[a], clear_mem[a]);
+    if (check_clear) begin
+      host_count = 0;
+      read_state();
+      for (int a = 0; a < WORDS; a++) begin
+        checks = checks + 1;
+        if (host_word[a] !== clear_mem[a]) begin
+          state_errors = state_errors + 1;
+          $display("ERROR clear word %0d got %08x expected %08x", a, host_word[a], clear_mem[a]);
+        end
       end
     end
   endtask
@@ -280,10 +284,11 @@ module tb_lattice_engine;
     $readmemh("lattice_state.hex", state_mem);
     $readmemh("lattice_clear.hex", clear_mem);
 
-    // control: [3:0] lshift, [4] reset and clear first, [5] host read during the update
+    // control: [3:0] lshift, [4] reset and clear first, [5] host read during the update,
+    // [6] start the update without reading the cleared state first
     for (int f = 0; f < frames; f++) begin
       if (control_mem[f][4]) begin
-        reset_and_clear();
+        reset_and_clear(!control_mem[f][6]);
       end
       run_frame(f);
       repeat (f % 7) @(negedge clk);
