@@ -1,0 +1,138 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := rnc_chip
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+RTL := $(sort $(wildcard rtl/*.sv))
+SETTINGS := flow/settings.tcl
+N_LANES ?=
+FLOW_SDC ?= constraints/rnc_chip_flow.sdc
+SDC_FILES := $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc))
+CHECK_DB ?= $(BUILD)/3_place.odb
+
+export TMPDIR := /tmp
+export FLOW_SDC
+export N_LANES
+
+YOSYS := yosys -q -c
+OPENROAD := openroad -no_init -no_splash -exit
+
+.PHONY: all synth floorplan scan pdn place check-floorplan check-floorplan-test count clean ci \
+  cts route finish gds views signoff FORCE
+
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_1_floorplan.odb
+scan: $(BUILD)/2_2_scan.odb
+pdn: $(BUILD)/2_3_pdn.odb
+place: $(BUILD)/3_place.odb $(BUILD)/3_place.png $(BUILD)/reports/3_place_func.wns.rpt
+
+# a stage reruns only when the content of its inputs changes: each stamp
+# holds their hashes and is rewritten only when these differ.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# runs a stage with its log and its run time.
+define run
+	@mkdir -p $(LOGS)
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	$(2) 2>&1 | tee $(LOGS)/$(1).log && \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
+endef
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL) flow/synth.tcl $(SETTINGS),N_LANES=$(N_LANES))
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	$(call run,1_synth,$(YOSYS) flow/synth.tcl)
+
+$(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl flow/pads.tcl $(SETTINGS) $(SDC_FILES))
+
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan
+	$(call run,2_1_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(STAMPS)/scan: $(BUILD)/2_1_floorplan.odb FORCE
+	$(call stamp,$< flow/scan.tcl $(SETTINGS) $(SDC_FILES))
+
+$(BUILD)/2_2_scan.odb: $(STAMPS)/scan
+	$(call run,2_2_scan,$(OPENROAD) flow/scan.tcl)
+
+$(STAMPS)/pdn: $(BUILD)/2_2_scan.odb FORCE
+	$(call stamp,$< flow/pdn.tcl $(SETTINGS))
+
+$(BUILD)/2_3_pdn.odb: $(STAMPS)/pdn
+	$(call run,2_3_pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(STAMPS)/global_place: $(BUILD)/2_3_pdn.odb FORCE
+	$(call stamp,$< flow/global_place.tcl $(SETTINGS) $(SDC_FILES))
+
+$(BUILD)/3_1_place_global.odb: $(STAMPS)/global_place
+	$(call run,3_1_place_global,$(OPENROAD) flow/global_place.tcl)
+
+$(STAMPS)/place: $(BUILD)/3_1_place_global.odb FORCE
+	$(call stamp,$< flow/place.tcl $(SETTINGS) $(SDC_FILES))
+
+$(BUILD)/3_place.odb: $(STAMPS)/place
+	$(call run,3_place,$(OPENROAD) flow/place.tcl)
+
+$(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/layout_image.py
+	$(call run,3_place_image,klayout -zz -r flow/layout_image.py -rd layout=$(BUILD)/3_place.def -rd png=$@)
+
+# setup at the slow corner in function
+$(BUILD)/reports/3_place_func.wns.rpt: $(BUILD)/3_place.odb flow/timing.tcl
+	$(call run,3_place_func,STAGE=3_place MODE=func $(OPENROAD) flow/timing.tcl)
+
+# floorplan and scan targets of the placed design
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# the check must fail on a placed copy with a turned macro and two pads
+# swapped.
+check-floorplan-test: $(BUILD)/3_place.odb
+	$(OPENROAD) tests/cases/floorplan_faults.tcl
+	@if CHECK_DB=$(BUILD)/tests/floorplan_faults.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD)/tests/floorplan_faults.log 2>&1; then \
+	  cat $(BUILD)/tests/floorplan_faults.log; echo "check-floorplan passed a faulty floorplan"; exit 1; \
+	else \
+	  grep FAIL $(BUILD)/tests/floorplan_faults.log; echo "check-floorplan failed the faulty floorplan, as it must"; \
+	fi
+
+# synthesized size at every lane count
+COUNT_LANES := 3 4 5
+
+count: $(foreach n,$(COUNT_LANES),build/count/$(n)/1_synth_cells.txt)
+	@{ printf "%-8s %12s %8s %8s %12s\n" N_LANES logic_cells flops macros area_um2; \
+	  for n in $(COUNT_LANES); do \
+	    awk -v n=$$n '{v[$$1] = $$2} END {printf "%-8s %12s %8s %8s %12s\n", n, v["logic_cells"], v["flops"], v["macros"], v["logic_area_um2"]}' \
+	      build/count/$$n/1_synth_cells.txt; \
+	  done; } | tee build/count/cells.txt
+
+build/count/%/stamp: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(RTL) flow/synth.tcl $(SETTINGS); echo "N_LANES=$*"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/count/%/1_synth_cells.txt: build/count/%/stamp
+	SYNTH_OUT=build/count/$* N_LANES=$* $(YOSYS) flow/synth.tcl 2>&1 | tee build/count/$*/synth.log
+
+# later stages
+cts route finish gds views signoff:
+	@echo "make $@: this stage of the flow is not written yet; the flow ends at place" >&2
+	@exit 1
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD) build/count
+
+FORCE:

@@ -1,0 +1,126 @@
+set design rnc_chip
+set build_dir build/$design
+set report_dir $build_dir/reports
+set threads 8
+
+# kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set io_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+set sram_sp RM_IHPSG13_1P_512x32_c2_bm_bist
+set sram_tp RM_IHPSG13_2P_512x32_c2_bm_bist
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $platform_dir/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef \
+  $sram_dir/lef/$sram_sp.lef \
+  $sram_dir/lef/$sram_tp.lef]
+
+set corners {slow fast}
+set libs(slow) [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $io_lib_dir/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $sram_dir/lib/${sram_sp}_slow_1p08V_125C.lib \
+  $sram_dir/lib/${sram_tp}_slow_1p08V_125C.lib]
+set libs(fast) [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $io_lib_dir/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $sram_dir/lib/${sram_sp}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${sram_tp}_fast_1p32V_m55C.lib]
+
+# synthesis
+set synth_period_ps 8680
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+set synth_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate*}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# floorplan
+set start_utilization 0.52
+set band_utilization_max 0.60
+
+# the placed design may read below the start by the core's rounding to the
+# row grid, and above it by the buffers and ties that placement adds.
+set utilization_below 0.03
+set utilization_above 0.06
+set macro_halo 40.0
+set macro_pin_halo 10.0
+set core_ring_space 40.0
+set io_length 180.0
+set io_bondpad sg13g2_io_bondpad
+set io_bondpad_master bondpad_70x70
+set io_bondpad_size 70.0
+set io_sealring_offset 70.0
+set io_corner sg13g2_Corner
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set floorplan_grid 30.24
+
+# scan replacement takes a flop from 49 to 64 um2 here, and about 1,000 hold
+# delay cells come at the macro inputs after the clock tree. Both are
+# allowed for when the core is sized, spread over the nine macros of N = 4.
+set scan_flop_master sg13g2_sdfrbpq_1
+set hold_cells_per_macro 112
+set hold_cell_master sg13g2_dlygate4sd3_1
+
+# routing layers
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+
+# power grid
+set pdn_ring_width 10.0
+set pdn_ring_spacing 2.0
+set pdn_ring_offset 4.5
+set rail_width 0.44
+set top1_width 2.2
+set top1_pitch 75.6
+set top2_width 2.2
+set top2_pitch 75.6
+set sram_metal5_width 1.6
+set sram_metal5_pitch 20.0
+set sram_top1_width 2.2
+set sram_top1_pitch 20.0
+
+# placement
+set place_density 0.60
+set place_timing_driven 1
+set place_congestion_estimate 1
+set scan_chains 8
+set scan_row_pitch 60.0
+set scan_enable_gate sg13g2_and2_1
+set scan_lockup sg13g2_dllrq_1
+
+# views into a session
+proc load_views {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    foreach lib $::libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc layer_rc {} {
+  source $::platform_dir/setRC.tcl
+}
+
+# a constraint that matches nothing stops the flow
+proc read_constraints {} {
+  with_output_to_variable messages {
+    read_sdc $::env(FLOW_SDC)
+  }
+  puts -nonewline $messages
+  set unmatched [regexp -all -inline -line {^.*not found.*$} $messages]
+  if {[llength $unmatched]} {
+    error "constraints match nothing:\n[join $unmatched \n]"
+  }
+}
