@@ -92,3 +92,59 @@ section Results below.
      - high
      - The a-priori lattice with error feedback, with the delayed conversion factor and the delayed quotient as state words (seven words, 504 of 512). The cycle budget is recomputed in the specification.
      - Model test of the energies against a floating-point least-squares lattice, and bench runs ``workload`` and ``numerics``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - id
+     - outcome
+     - run
+   * - R1
+     - Passed. The ``resets`` runs release ``rst_n`` at 2 us and at every bit of a read, then write and read at once; the SPI unit bench adds 10 MHz and 500 kHz clocks and ``rst_n`` pulsed at every bit.
+     - chip bench, both ``resets`` seeds; periph unit bench
+   * - R2
+     - Passed on RTL: ``bist_done`` after 5,129 cycles with ``bist_fail`` low and no TDM traffic. A corrupted memory model reaches ``bist_fail`` in the unit bench. Not yet run on the netlists.
+     - chip bench ``bist``; periph unit bench
+   * - R3
+     - Passed: soft resets after odd and even counts of transactions and frames, one reset, one write, new speaker words in the next frame.
+     - chip bench ``resets``
+   * - R4
+     - ``check_power_grid`` passes on VDD and VSS. The rotated macro has 440 vias on its VSS straps, 144 on VDD and 256 on VDDARRAY, every strap piece joined. The sign-off grid, ir and lvs checks are not run yet.
+     - ``make pdn``
+   * - R5
+     - Passed: energies stay at 1 or above, the conversion factor within its range, no coefficient clamp, and no unknown output after reset.
+     - model checks; chip bench ``numerics``
+   * - R6
+     - Counts at 3, 4 and 5 lanes recorded; 3 lanes chosen and floorplanned.
+     - runs: size, place
+   * - R7
+     - Bands at 54.5%, 57.7% and 57.6% after repair; no global route overflow.
+     - ``make check-floorplan``; runs: place
+   * - R8
+     - Not run: needs the clock tree.
+     -
+   * - R9
+     - Not run: needs the clock tree.
+     -
+   * - R10
+     - Not run: needs the clock tree and scan modes timed with propagated clocks.
+     -
+   * - R11
+     - The early sign-off run accepts the ``tdm_dout`` budget in every mode; the routed port timing is not run yet.
+     - ``signoff --early`` on the placed database
+   * - D1
+     - Passed: all 64 leads on their sides in the order of the lead table.
+     - ``make check-floorplan``
+   * - D2
+     - Passed: the input 1, 2, 4 gives a forward coefficient of -1.99999847 (magnitude 2 in the sign convention of the specification) with no clamp, matching the floating-point least-squares lattice.
+     - model checks
+   * - D3
+     - Passed: after a soft reset just after the slot 2 word the next update starts at slot 0 and its speaker words match.
+     - chip bench ``resets``
+   * - D4
+     - Passed: after the input 1, 2 the first stage's backward energy is 0.2000008 of the input energy scale, against 0.1999995 from least squares.
+     - model checks

@@ -141,7 +141,10 @@ The input is an energy ``E`` with ``1 <= E < 2^32``. The output is the pair
 
 All divisions here truncate. The result is within ``2^-21`` of ``1/m`` in
 relative terms for every input, and the unit is defined for every input from
-1 upward. The energy clamps below keep it from seeing zero.
+1 upward. The energy clamps below keep it from seeing zero. The clamp of
+step 6 never acts: ``y`` stays below ``2^23`` for every one of the ``2^23``
+mantissas, which the lattice unit bench checks exhaustively, so the RTL
+omits it.
 
 Lattice stage
 -------------
@@ -224,7 +227,10 @@ stage ``(r, m)`` computes, in this order:
    * - 12
      - write ``KF'``, ``KB'``, ``F'``, ``B'``, ``psi``, ``gamma``, ``{pB, vm}``
 
-``clampE`` clamps to ``[1, 2^32 - 1]``. The backward error handed to the
+``clampE`` clamps to ``[1, 2^32 - 1]``. The clamps ``sat26`` of steps 7
+and 9 never act, because ``|u|`` and ``|t|`` are below ``2^23`` and ``R`` is
+below ``2^23``, so the rounded quotient stays below ``2^25``; the RTL omits
+them. The backward error handed to the
 lanes for ``k = 12 r + m`` is ``psi``, the stage's input. The products ``u *
 eta`` and ``t * psi`` are never negative, and ``t * vm`` is never negative,
 so the energies only fall by the forgetting factor and ``gamma`` never
@@ -232,7 +238,7 @@ rises.
 
 Each reflection coefficient has four integer bits above the sign, because in
 a least-squares lattice only the product of the two coefficients of a stage is
-bounded by one. A forward coefficient of 2 is exact for the input 1, 2, 4
+bounded by one. A forward coefficient of magnitude 2 is exact for the input 1, 2, 4
 after a clear, and is carried without saturation. The energies are updated in
 time with the conversion factor, so that the backward energy after the input
 1, 2 is 0.2 and not the a-posteriori sum 0.04.

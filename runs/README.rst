@@ -1,0 +1,37 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow corner
+in ``func`` unless the record says otherwise. A dash means the stage did not
+reach that check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - size: first synthesis at 3, 4, 5 lanes (size.rst)
+     - d51708e
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 595,408 / 687,709 / 772,482
+   * - place: trial placement at 3 lanes (place.rst)
+     - PLACECOMMIT
+     - global placement, global route estimate
+     - +0.829
+     - 0
+     - -
+     - 0
+     - -
+     - 728,155 (47,395 cells)
