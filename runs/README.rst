@@ -27,7 +27,7 @@ reach that check.
      - -
      - 595,408 / 687,709 / 772,482
    * - place: trial placement at 3 lanes (place.rst)
-     - PLACECOMMIT
+     - a2a6a45
      - global placement, global route estimate
      - +0.829
      - 0
