@@ -21,7 +21,7 @@ YOSYS := yosys -q -c
 OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: all synth floorplan scan pdn place check-floorplan check-floorplan-test count clean ci \
-  cts route finish gds views signoff FORCE
+  cts clock-report clock-report-test route finish gds views signoff FORCE
 
 all: place
 
@@ -124,8 +124,94 @@ build/count/%/stamp: FORCE
 build/count/%/1_synth_cells.txt: build/count/%/stamp
 	SYNTH_OUT=build/count/$* N_LANES=$* $(YOSYS) flow/synth.tcl 2>&1 | tee build/count/$*/synth.log
 
+cts: $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts_func_slow.wns.rpt $(BUILD)/reports/4_cts_func_fast.wns.rpt
+
+$(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(SETTINGS) $(SDC_FILES))
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	$(call run,4_cts,$(OPENROAD) flow/cts.tcl)
+
+# propagated timing and the tree's figures in func, one corner a session
+$(BUILD)/reports/4_cts_func_%.wns.rpt: $(BUILD)/4_cts.odb scripts/clock_report.tcl
+	$(call run,4_cts_func_$*,CHECK_DB=$< MODE=func CORNER=$* CLOCK_REPORT_ONLY=1 $(OPENROAD) scripts/clock_report.tcl)
+
+# clock insertion and skew in func and shift at both corners
+CLOCK_DB ?= $(BUILD)/4_cts.odb
+CLOCK_CASES := func/slow func/fast shift/slow shift/fast
+
+clock-report: $(CLOCK_DB)
+	@mkdir -p $(BUILD)/tests
+	@status=0; \
+	for c in $(CLOCK_CASES); do \
+	  CHECK_DB=$(CLOCK_DB) MODE=$${c%/*} CORNER=$${c#*/} $(OPENROAD) scripts/clock_report.tcl \
+	    > $(BUILD)/tests/clock_report_$${c%/*}_$${c#*/}.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) ' $(BUILD)/tests/clock_report_$${c%/*}_$${c#*/}.log; \
+	done; \
+	exit $$status
+
+# the check must fail on the same tree held to a skew limit of 50 ps and an
+# insertion limit of 1 ns, which it does not meet.
+clock-report-test: $(CLOCK_DB)
+	@mkdir -p $(BUILD)/tests
+	@if CHECK_DB=$(CLOCK_DB) MODE=func CORNER=slow CLOCK_INSERTION_LIMIT=1.0 CLOCK_SKEW_LIMIT=0.05 \
+	    $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/tests/clock_report_limits.log 2>&1; then \
+	  cat $(BUILD)/tests/clock_report_limits.log; echo "clock-report passed a tree beyond its limits"; exit 1; \
+	else \
+	  grep FAIL $(BUILD)/tests/clock_report_limits.log; echo "clock-report failed the tree beyond its limits, as it must"; \
+	fi
+
+CHECKS := $(BUILD)/checks
+
+.PHONY: reset-sim reset-sim-test scan-sim scan-sim-test
+
+# control outputs known from reset in func and bist mode, RTL in four states
+reset-sim:
+	@mkdir -p $(CHECKS)
+	bash scripts/reset_sim.sh 2>&1 | grep -v 'sorry: ifnone' | tee $(CHECKS)/reset_sim.log
+
+# the check must fail when the testbench leaves the fault pin undriven.
+reset-sim-test:
+	@mkdir -p $(CHECKS)
+	@if RESET_DIR=$(CHECKS)/reset_sim_undriven RESET_DEFINES=-DUNDRIVEN_FAULT bash scripts/reset_sim.sh \
+	    > $(CHECKS)/reset_sim_undriven.log 2>&1; then \
+	  grep -v 'sorry: ifnone' $(CHECKS)/reset_sim_undriven.log; echo "reset-sim passed an undriven output"; exit 1; \
+	elif grep -q '^RESET FAIL: [0-9]' $(CHECKS)/reset_sim_undriven.log && grep -q 'fault is z' $(CHECKS)/reset_sim_undriven.log; then \
+	  grep -E '^(func|bist): [0-9]|^RESET' $(CHECKS)/reset_sim_undriven.log; echo "reset-sim failed the undriven output, as it must"; \
+	else \
+	  tail -20 $(CHECKS)/reset_sim_undriven.log; echo "reset-sim did not run"; exit 1; \
+	fi
+
+# shift through every chain of the placed netlist. The database is read as
+# it stands: a check should not start the flow again.
+SCAN_DB ?= $(BUILD)/3_place.odb
+
+scan-sim:
+	@test -f $(SCAN_DB) || { echo "scan-sim: $(SCAN_DB) missing, run make place first"; exit 1; }
+	@mkdir -p $(CHECKS)
+	SCAN_DB=$(SCAN_DB) bash scripts/scan_sim.sh 2>&1 | tee $(CHECKS)/scan_sim.log
+
+# the check must fail when two expected bits of chain 5 are swapped, and on a
+# netlist in which chain 3 bypasses one flop.
+scan-sim-test: scan-sim
+	@if SCAN_REUSE=1 SCAN_PLUSARGS=+swap_expected bash scripts/scan_sim.sh > $(CHECKS)/scan_sim_swapped.log 2>&1; then \
+	  cat $(CHECKS)/scan_sim_swapped.log; echo "scan-sim passed a swapped stream"; exit 1; \
+	elif grep -q '^SCAN FAIL: 1 of' $(CHECKS)/scan_sim_swapped.log; then \
+	  grep -E '^(expected|chain 5|SCAN)' $(CHECKS)/scan_sim_swapped.log; echo "scan-sim failed the swapped stream, as it must"; \
+	else \
+	  tail -20 $(CHECKS)/scan_sim_swapped.log; echo "scan-sim did not run"; exit 1; \
+	fi
+	@if SCAN_DB=$(SCAN_DB) SCAN_DIR=$(CHECKS)/scan_sim_bypass SCAN_FAULT_CHAIN=3 bash scripts/scan_sim.sh \
+	    > $(CHECKS)/scan_sim_bypass.log 2>&1; then \
+	  cat $(CHECKS)/scan_sim_bypass.log; echo "scan-sim passed a netlist with a bypassed flop"; exit 1; \
+	elif grep -q '^SCAN FAIL: 1 of' $(CHECKS)/scan_sim_bypass.log; then \
+	  grep -E '^(fault|chain 3|SCAN)' $(CHECKS)/scan_sim_bypass.log; echo "scan-sim failed the bypassed flop, as it must"; \
+	else \
+	  tail -20 $(CHECKS)/scan_sim_bypass.log; echo "scan-sim did not run"; exit 1; \
+	fi
+
 # later stages
-cts route finish gds views signoff:
+route finish gds views signoff:
 	@echo "make $@: this stage of the flow is not written yet; the flow ends at place" >&2
 	@exit 1
 

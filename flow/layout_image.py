@@ -17,6 +17,9 @@ options.lefdef_config.lef_files = [
 ]
 
 view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("cell-box-visible", "false")
+view.set_config("text-visible", "false")
 view.load_layout(os.path.abspath(layout), options, True)
 view.max_hier()
 view.add_missing_layers()
@@ -31,8 +34,5 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 
-view.set_config("background-color", "#ffffff")
-view.set_config("cell-box-visible", "false")
-view.set_config("text-visible", "false")
 view.zoom_fit()
 view.save_image(png, 1600, 1600)

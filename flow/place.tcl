@@ -21,6 +21,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # a cycle late, and a latch behind it would race. A chain never ends on a
 # synchronizer's first stage.
 set flops {}
+set row_pitch [expr {int($scan_row_pitch * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$inst findITerm SCE] getNet] eq "NULL"} {
     lassign [$inst getLocation] x y
@@ -31,7 +32,7 @@ foreach inst [$block getInsts] {
         set falling 1
       }
     }
-    set row [expr {$y / int($scan_row_pitch * 1000)}]
+    set row [expr {$y / $row_pitch}]
     set along [expr {$row % 2 ? -$x : $x}]
     lappend flops [list $inst [$clock getName] $row $along $falling]
   }
@@ -70,12 +71,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$signal_clock ne "" && $clock ne $signal_clock && !$signal_falling} {
       set latch [odb::dbInst_create $block [$db findMaster $scan_lockup] scan_lockup_$lockups]
       set tie [odb::dbInst_create $block [$db findMaster [lindex $tie_high 0]] scan_lockup_tie_$lockups]
-      set tie_net [odb::dbNet_create $block scan_lockup_tie_$lockups]
+      set tie_net [odb::dbNet_create $block scan_lockup_tie_net_$lockups]
       [$tie findITerm [lindex $tie_high 1]] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $signal
       [$latch findITerm GATE_N] connect [$block findNet $signal_clock]
-      set signal [odb::dbNet_create $block scan_lockup_$lockups]
+      set signal [odb::dbNet_create $block scan_lockup_net_$lockups]
       [$latch findITerm Q] connect $signal
       lassign [$inst getLocation] x y
       foreach cell [list $latch $tie] {

@@ -124,3 +124,18 @@ proc read_constraints {} {
     error "constraints match nothing:\n[join $unmatched \n]"
   }
 }
+
+# clock tree
+# the liberty's fanout limit of 8 binds clock nets too, so leaves take 8
+# sinks at most. The root is buffered every 150 um on its way from the pad
+# at the southwest corner to the lane array.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buf_distance 150
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set cts_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set clock_muxes {u_core.u_clkmux_tdm.u_mux u_core.u_clkmux_spi.u_mux}
+set clock_mux_pin A1
+set setup_margin 0.0
+set hold_margin 0.04

@@ -35,3 +35,12 @@ reach that check.
      - 0
      - -
      - 728,155 (47,395 cells)
+   * - cts: first clock tree at 3 lanes (cts.rst)
+     - CTSCOMMIT
+     - clock tree, repair at slow and fast
+     - +0.756
+     - 0
+     - +0.045 slow, +0.032 fast
+     - -
+     - -
+     - -

@@ -43,6 +43,9 @@ step place make place
 step early signoff_only build/ci/early --early build/rnc_chip/3_place.odb
 step floorplan make check-floorplan
 step floorplan_fault make check-floorplan-test
+step reset_sim make reset-sim
+step reset_sim_fault make reset-sim-test
+step scan_sim make scan-sim-test
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
