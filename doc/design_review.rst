@@ -125,14 +125,14 @@ Results
      - Bands at 54.5%, 57.7% and 57.6% after repair; no global route overflow.
      - ``make check-floorplan``; runs: place
    * - R8
-     - Not run: needs the clock tree.
-     -
+     - After the first clock tree, hold is met in ``func`` at both corners (+0.045 ns slow, +0.032 ns fast) with 1,397 delay cells, against an allowance of 1,000. Not yet checked in ``bist`` or with routed parasitics.
+     - runs: cts
    * - R9
-     - Not run: needs the clock tree.
-     -
+     - Open. The SRAM advance is at most 0.143 ns, within its 0.2 ns, but skew over all clock pins is 0.926 ns at the slow corner, mainly inside lane 0's tree, against 0.6 ns.
+     - runs: cts; ``make clock-report``
    * - R10
-     - Not run: needs the clock tree and scan modes timed with propagated clocks.
-     -
+     - Open. Each test clock mux takes ``clk`` from a tree point whose arrival matches (3.10 and 3.12 ns against about 3.1 ns), but in ``shift`` the one falling-edge SPI register arrives at 3.98 ns, which sets insertion and skew there.
+     - runs: cts; ``make clock-report``
    * - R11
      - The early sign-off run accepts the ``tdm_dout`` budget in every mode; the routed port timing is not run yet.
      - ``signoff --early`` on the placed database

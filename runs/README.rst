@@ -36,7 +36,7 @@ reach that check.
      - -
      - 728,155 (47,395 cells)
    * - cts: first clock tree at 3 lanes (cts.rst)
-     - CTSCOMMIT
+     - ca0fbd1
      - clock tree, repair at slow and fast
      - +0.756
      - 0

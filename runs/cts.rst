@@ -94,3 +94,7 @@ SRAM input hold in ``bist``, clock-pin slew at the typical corner, routed
 timing and sign-off. ``make clock-report-test`` shows the check failing
 under limits of 1 ns and 0.05 ns, which this tree misses in any case. It
 is no test of the check on a tree that meets the real limits.
+
+The same figures, the 1,397 hold cells and the slacks came out again when
+``make cts clock-report`` ran on a clean clone of commit ca0fbd1 after the
+CI checks, so the stage repeats exactly at its pinned eight threads.
