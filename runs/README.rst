@@ -44,3 +44,12 @@ reach that check.
      - -
      - -
      - -
+   * - cts trial: clock gates moved to their sinks, not taken (cts_gate_move.rst)
+     - ca0fbd1 with one change
+     - clock tree, repair at slow and fast
+     - +0.762
+     - 0
+     - -0.316 slow, -0.327 fast
+     - -
+     - -
+     - -

@@ -87,6 +87,9 @@ arrives at 3.98 ns, 0.4 ns after any other, and sets insertion and skew
 there. With the flow constraints, where ``test_mode`` is free, setup read
 -0.047 ns after detailed placement.
 
+Hold in ``shift`` misses by 1.086 ns at the slow corner and 0.594 ns at the
+fast one, since the flow repairs hold with the functional clocks.
+
 Not done: a hand-built trunk, the insertion limit of 3.5 ns at the slow
 corner and the skew limit of 0.6 ns in either mode, and the inverted SPI
 register's branch. Not checked at this stage: capture and bist timing,
