@@ -322,19 +322,26 @@ these phases.
 
    * - phase
      - work
-     - cycles (N_LANES = 4)
+     - cycles at 3, 4 and 5 lanes
    * - lattice
-     - 72 stages, 6 references interleaved; each lane writes the errors it owns into its history
-     - to be measured
+     - 72 stages, 6 references interleaved, a stage started every 11 cycles; each lane writes the errors it owns into its history
+     - 826 at every lane count
    * - output
      - each lane reads its coefficients and the new history entries, 4 speakers in turn; ``output_combine`` adds, rounds and saturates
-     - to be measured
+     - 110, 87, 76
    * - adapt
-     - filtered errors and gradient steps, then the coefficient updates
-     - to be measured
+     - for each owned error and speaker, 80 tap products with the gradient steps and the previous coefficient update in their gaps
+     - 8,462, 6,350, 5,294
    * - host
      - one queued memory access, then idle until the next frame
      - rest of the frame
+
+The cycle counts were measured in the core unit bench. A full update then
+takes 9,401, 7,265 and 6,197 cycles, against the limit of 20,000, and the
+speaker words are held 941, 918 and 907 cycles after the update starts. The
+update starts a few cycles after the last reference bit crosses from the TDM
+domain, so the output latency stays well inside 1,500 cycles. The chip bench
+measures both figures from the pins (9,408 and 950 cycles at three lanes).
 
 Memory clear
 ~~~~~~~~~~~~
