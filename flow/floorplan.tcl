@@ -161,6 +161,13 @@ foreach lane [dict keys $lane_area] {
 # The core is a whole number of rows high and of sites wide, so its sides
 # differ by less than one site.
 set core_side [snap_up [expr {sqrt($macro_area + $cell_area / $start_utilization)}] $row_height]
+
+# the outline is frozen with the RTL: a netlist that needs more core stops
+# here, and a smaller one keeps the frozen core at a lower utilization
+if {$core_side > $frozen_core_side} {
+  error [format "the netlist needs a core of %.2f um, above the frozen %.2f um" $core_side $frozen_core_side]
+}
+set core_side $frozen_core_side
 set core_width [snap_up $core_side $site_width]
 set io_offset [expr {$io_sealring_offset + $io_bondpad_size}]
 set margin [snap_up [expr {$io_offset + $io_length + $core_ring_space}] $floorplan_grid]

@@ -46,6 +46,7 @@ set tie_low {sg13g2_tielo L_LO}
 
 # floorplan
 set start_utilization 0.52
+set frozen_core_side 1508.22
 set band_utilization_max 0.60
 
 # the placed design may read below the start by the core's rounding to the

@@ -55,12 +55,15 @@ opt
 setundef -zero
 
 # logic, mapped for delay at the clock period
+# abc's own buffering is left out: placement removes those buffers and
+# buffers again on the placed wires, so the netlist that equivalence and
+# gate simulation judge keeps the structure that is placed.
 set constraints $out_dir/abc.constr
 set file [open $constraints w]
 puts $file "set_driving_cell $abc_driver"
 puts $file "set_load $abc_load_ff"
 close $file
-set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+set abc_script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
 abc -script $abc_script -liberty $cell_lib {*}$dont_use_args -constr $constraints -D $synth_period_ps
 
 # netlist clean-up
