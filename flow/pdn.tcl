@@ -19,17 +19,22 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# metal5 stripes over the whole core made pdngen's channel repair fail
-# (PDN-0179) on the rails between the lattice macro and the lane array, so
-# Metal5 carries stripes only in the macro grids.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $pdn_ring_width -spacings $pdn_ring_spacing \
   -core_offsets $pdn_ring_offset -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
 
+# metal5 stripes of 1.5 um and wider left every Metal1 rail of the core
+# without its via stack to TopMetal1, which pdngen reported as 80 channels
+# it could not repair (PDN-0178, PDN-0179). Stripes up to 1.42 um keep the
+# stacks, so the core stripes stay narrower and sit at mid-row, clear of
+# the rails.
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset $metal5_offset \
+  -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $top2_width -pitch $top2_pitch -offset 13.6 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # single-port macros keep their Metal4 supply pins upright, so horizontal

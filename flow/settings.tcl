@@ -101,6 +101,9 @@ set pdn_ring_width 10.0
 set pdn_ring_spacing 2.0
 set pdn_ring_offset 4.5
 set rail_width 0.44
+set metal5_width 1.2
+set metal5_pitch 75.6
+set metal5_offset [expr {$row_height / 2 - $metal5_width / 2}]
 set top1_width 2.2
 set top1_pitch 75.6
 set top2_width 2.2
