@@ -2,7 +2,7 @@ source flow/settings.tcl
 set_thread_count $threads
 
 load_views
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 set block [ord::get_db_block]
 
 # fill, without decap: decap cells beside routed wires break Metal1 spacing

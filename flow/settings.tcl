@@ -95,6 +95,14 @@ set macro_pin_buffer_distance 150
 set droute_end_iteration 64
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# eco on the extracted routes
+# the resizer judges the nets it touches on global-route estimates, which
+# left three nets of 0.305 to 0.337 pF over the 0.3 pF limit at a 10%
+# margin, so capacitance takes 25%.
+set eco_slew_margin 20
+set eco_cap_margin 25
+set eco_hold_margin 0.05
+
 
 # power grid
 set pdn_ring_width 10.0
