@@ -21,7 +21,7 @@ YOSYS := yosys -q -c
 OPENROAD := openroad -no_init -no_splash -exit
 
 .PHONY: all synth floorplan scan pdn place check-floorplan check-floorplan-test count clean ci \
-  cts clock-report clock-report-test route finish gds signoff FORCE
+  cts clock-report clock-report-test route eco finish gds signoff FORCE
 
 all: place
 
@@ -136,29 +136,42 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 $(BUILD)/reports/4_cts_func_%.wns.rpt: $(BUILD)/4_cts.odb scripts/clock_report.tcl
 	$(call run,4_cts_func_$*,CHECK_DB=$< MODE=func CORNER=$* CLOCK_REPORT_ONLY=1 $(OPENROAD) scripts/clock_report.tcl)
 
-# clock insertion and skew in func and shift at both corners
+# clock insertion and skew in func, shift and capture at both corners
 CLOCK_DB ?= $(BUILD)/4_cts.odb
-CLOCK_CASES := func/slow func/fast shift/slow shift/fast
+CLOCK_CASES := func/slow func/fast shift/slow shift/fast capture/slow capture/fast
 
 clock-report: $(CLOCK_DB)
 	@mkdir -p $(BUILD)/tests
 	@status=0; \
 	for c in $(CLOCK_CASES); do \
-	  CHECK_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) MODE=$${c%/*} CORNER=$${c#*/} $(OPENROAD) scripts/clock_report.tcl \
-	    > $(BUILD)/tests/clock_report_$${c%/*}_$${c#*/}.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL) ' $(BUILD)/tests/clock_report_$${c%/*}_$${c#*/}.log; \
+	  BUILD_DIR=$(BUILD) CHECK_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) MODE=$${c%/*} CORNER=$${c#*/} \
+	    $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/tests/clock_report_$${c%/*}_$${c#*/}.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) |^[a-z]+ [a-z]+ held open: ' $(BUILD)/tests/clock_report_$${c%/*}_$${c#*/}.log; \
 	done; \
 	exit $$status
 
 # the check must fail on the same tree held to a skew limit of 50 ps and an
-# insertion limit of 1 ns, which it does not meet.
+# insertion limit of 1 ns, which it does not meet, and on the registers
+# behind the gates held open in shift when they must keep 5 ns of hold.
 clock-report-test: $(CLOCK_DB)
 	@mkdir -p $(BUILD)/tests
-	@if CHECK_DB=$(CLOCK_DB) MODE=func CORNER=slow CLOCK_INSERTION_LIMIT=1.0 CLOCK_SKEW_LIMIT=0.05 \
-	    $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/tests/clock_report_limits.log 2>&1; then \
-	  cat $(BUILD)/tests/clock_report_limits.log; echo "clock-report passed a tree beyond its limits"; exit 1; \
+	@log=$(BUILD)/tests/clock_report_limits.log; \
+	if BUILD_DIR=$(BUILD)/tests CHECK_DB=$(CLOCK_DB) MODE=func CORNER=slow CLOCK_INSERTION_LIMIT=1.0 CLOCK_SKEW_LIMIT=0.05 \
+	    $(OPENROAD) scripts/clock_report.tcl > $$log 2>&1; then \
+	  cat $$log; echo "clock-report passed a tree beyond its limits"; exit 1; \
+	elif grep -q '^FAIL func slow clk insertion: ' $$log && grep -q '^FAIL func slow clk skew: ' $$log; then \
+	  grep FAIL $$log; echo "clock-report failed the tree beyond its limits, as it must"; \
 	else \
-	  grep FAIL $(BUILD)/tests/clock_report_limits.log; echo "clock-report failed the tree beyond its limits, as it must"; \
+	  cat $$log; echo "clock-report failed, but not on insertion and skew"; exit 1; \
+	fi
+	@log=$(BUILD)/tests/clock_report_gated.log; \
+	if BUILD_DIR=$(BUILD)/tests CHECK_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) MODE=shift CORNER=slow \
+	    CLOCK_GATED_HOLD_MARGIN=5.0 $(OPENROAD) scripts/clock_report.tcl > $$log 2>&1; then \
+	  cat $$log; echo "clock-report passed gated registers short of a 5 ns hold margin"; exit 1; \
+	elif grep -Eq '^FAIL shift slow gated_registers: [1-9][0-9]* registers, .*\(hold margin 5\.000\)$$' $$log; then \
+	  grep FAIL $$log; echo "clock-report failed the gated registers short of their hold margin, as it must"; \
+	else \
+	  cat $$log; echo "clock-report failed, but not on the gated registers"; exit 1; \
 	fi
 
 CHECKS := $(BUILD)/checks
@@ -283,6 +296,32 @@ check-chains-test: $(CHAIN_DB)
 	  tail -20 $(BUILD)/tests/chain_faults.log; echo "check-chains did not run"; exit 1; \
 	fi
 
+.PHONY: check-capture check-capture-test
+
+# every read data bit of every macro to exactly one capture register through
+# buffers only, on the final database
+CAPTURE_DB ?= $(BUILD)/6_final.odb
+
+check-capture: $(CAPTURE_DB)
+	BUILD_DIR=$(BUILD) CHECK_DB=$(CAPTURE_DB) $(OPENROAD) scripts/check_capture.tcl
+
+# the check must fail on a copy with a mux between A_DOUT[5] of one lane
+# macro and its register, and a second flop on B_DOUT[9] of the lattice
+# macro.
+check-capture-test: $(CAPTURE_DB)
+	@mkdir -p $(BUILD)/tests
+	BUILD_DIR=$(BUILD) FAULT_DB=$(CAPTURE_DB) $(OPENROAD) tests/cases/capture_faults.tcl
+	@if BUILD_DIR=$(BUILD) CHECK_DB=$(BUILD)/tests/capture_faults.odb $(OPENROAD) scripts/check_capture.tcl \
+	    > $(BUILD)/tests/capture_faults.log 2>&1; then \
+	  cat $(BUILD)/tests/capture_faults.log; echo "check-capture passed a mux and a second flop on the read data"; exit 1; \
+	elif grep -q '^FAIL capture_registers: 2 of ' $(BUILD)/tests/capture_faults.log && \
+	    grep -q '^  A_DOUT\[5\]: reaches sg13g2_mux2_1 ' $(BUILD)/tests/capture_faults.log && \
+	    grep -q '^  B_DOUT\[9\]: reaches 2 registers' $(BUILD)/tests/capture_faults.log; then \
+	  grep -E '^(FAIL|  )' $(BUILD)/tests/capture_faults.log; echo "check-capture failed the mux and the second flop, as it must"; \
+	else \
+	  tail -20 $(BUILD)/tests/capture_faults.log; echo "check-capture did not run"; exit 1; \
+	fi
+
 # routing
 route: $(BUILD)/5_2_route.odb
 
@@ -298,10 +337,24 @@ $(STAMPS)/detail_route: $(BUILD)/5_1_grt.odb FORCE
 $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route
 	$(call run,5_2_route,$(OPENROAD) flow/detail_route.tcl)
 
+# eco on the extracted routes: extraction, repair and routing of what
+# changed, then extraction again. Each extraction runs in its own session.
+eco: $(BUILD)/5_3_eco.odb
+
+$(STAMPS)/eco: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/extract.tcl flow/eco_report.tcl $(SETTINGS) $(SDC_FILES))
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco
+	$(call run,5_3_extract_route,EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_SPEF=$(BUILD)/5_2_route.spef $(OPENROAD) flow/extract.tcl)
+	$(call run,5_3_report_route,REPORT_DB=$(BUILD)/5_2_route.odb REPORT_SPEF=$(BUILD)/5_2_route.spef $(OPENROAD) flow/eco_report.tcl)
+	$(call run,5_3_eco,ECO_SPEF=$(BUILD)/5_2_route.spef $(OPENROAD) flow/eco.tcl)
+	$(call run,5_3_extract_eco,EXTRACT_DB=$@ EXTRACT_SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD) flow/extract.tcl)
+	$(call run,5_3_report_eco,REPORT_DB=$@ REPORT_SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD) flow/eco_report.tcl)
+
 # fill and the final views
 finish: $(BUILD)/6_final.odb
 
-$(STAMPS)/finish: $(BUILD)/5_2_route.odb FORCE
+$(STAMPS)/finish: $(BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(SETTINGS))
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish
@@ -317,6 +370,108 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds
 	$(call run,6_1_stream,klayout -zz -r flow/stream.py -rd in_def=$(BUILD)/6_final.def -rd out_gds=$(BUILD)/6_1_merged.gds)
 	$(call run,6_2_seal_fill,PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
 	  klayout -n sg13g2 -zz -r flow/seal_fill.py -rd in_gds=$(BUILD)/6_1_merged.gds -rd out_gds=$@ -rd threads=4)
+
+# pad list of the integration notes, from the lead table, the pad ring and
+# the mode constraints
+.PHONY: pad-table pad-table-check
+
+pad-table:
+	tclsh scripts/pad_table.tcl doc/pad_list.rst
+
+# the committed table must be what the generator gives
+pad-table-check:
+	@mkdir -p build
+	tclsh scripts/pad_table.tcl build/pad_list.rst
+	@diff -u doc/pad_list.rst build/pad_list.rst || { echo "doc/pad_list.rst is out of date, run make pad-table"; exit 1; }
+
+# hand-off views
+# The views are written from the final database, its GDS and netlists and
+# the parasitics that sign-off extracted and timed, all read as they stand:
+# the target starts neither the flow nor sign-off.
+.PHONY: views views-check
+
+VIEWS := $(BUILD)/views
+SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES := func bist capture shift
+MODEL_MODES := func bist
+VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_pg.v \
+  $(foreach c,$(VIEW_CORNERS),$(DESIGN)_$(c).spef) \
+  $(foreach m,$(VIEW_MODES),$(DESIGN)_$(m).sdc) \
+  $(foreach m,$(MODEL_MODES),$(foreach c,$(VIEW_CORNERS),$(DESIGN)_$(m)_$(c).lib))
+VIEW_SESSIONS := lef $(addprefix sdc/,$(VIEW_MODES)) \
+  $(foreach m,$(MODEL_MODES),$(addprefix liberty/$(m)/,$(VIEW_CORNERS)))
+CHECK_SESSIONS := $(addprefix timing/func/,$(VIEW_CORNERS)) \
+  $(addsuffix /$(firstword $(VIEW_CORNERS)),$(addprefix timing/,$(filter-out func,$(VIEW_MODES)))) supplies liberty
+
+# each view read back by the tool that uses it, with a line for each read
+# and one for each view
+define views_check
+	@mkdir -p $(LOGS)
+	@rm -f $(LOGS)/7_views_check_*.log
+	@for session in $(CHECK_SESSIONS); do \
+	  IFS=/ read check mode corner <<< "$$session"; \
+	  name=7_views_check_$$(tr / _ <<< "$$session"); \
+	  start=$$(date +%s); \
+	  BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) CHECK=$$check MODE=$$mode CORNER=$$corner \
+	    MODEL_MODES="$(MODEL_MODES)" VIEW_CORNERS="$(VIEW_CORNERS)" \
+	    sta -no_init -no_splash -threads 4 -exit flow/views_check.tcl > $(LOGS)/$$name.log 2>&1 || \
+	    echo "FAIL $$name: the session stopped, see $(LOGS)/$$name.log" >> $(LOGS)/$$name.log; \
+	  grep -E '^(PASS|FAIL) ' $(LOGS)/$$name.log; \
+	  echo "$$name $$(( $$(date +%s) - start )) s" > $(LOGS)/$$name.time; \
+	done
+	@start=$$(date +%s); \
+	klayout -zz -r flow/views_check.py -rd views=$(VIEWS) > $(LOGS)/7_views_check_layout.log 2>&1 || \
+	  echo "FAIL 7_views_check_layout: the session stopped, see $(LOGS)/7_views_check_layout.log" >> $(LOGS)/7_views_check_layout.log; \
+	grep -E '^(PASS|FAIL) ' $(LOGS)/7_views_check_layout.log; \
+	echo "7_views_check_layout $$(( $$(date +%s) - start )) s" > $(LOGS)/7_views_check_layout.time
+	@failed=0; \
+	for f in $(VIEW_FILES); do \
+	  if [ ! -s $(VIEWS)/$$f ]; then \
+	    echo "FAIL $$f: missing or empty"; failed=$$((failed + 1)); \
+	  elif grep -q "^FAIL $$f:" $(LOGS)/7_views_check_*.log; then \
+	    echo "FAIL $$f: a read failed"; failed=$$((failed + 1)); \
+	  elif ! grep -q "^PASS $$f:" $(LOGS)/7_views_check_*.log; then \
+	    echo "FAIL $$f: not read back"; failed=$$((failed + 1)); \
+	  else \
+	    echo "PASS $$f: $$(du -hL $(VIEWS)/$$f | cut -f1), read back $$(grep -h "^PASS $$f:" $(LOGS)/7_views_check_*.log | wc -l) times"; \
+	  fi; \
+	done; \
+	stopped=$$(grep -l '^FAIL 7_views_check' $(LOGS)/7_views_check_*.log | wc -l); \
+	echo "views: $$(( $(words $(VIEW_FILES)) - failed )) of $(words $(VIEW_FILES)) read back, $$stopped sessions stopped, in $(VIEWS)"; \
+	[ $$failed -eq 0 ] && [ $$stopped -eq 0 ]
+endef
+
+views:
+	@for f in $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final_pg.v; do \
+	  test -s $$f || { echo "views: $$f missing, run make gds first"; exit 1; }; \
+	done
+	@for c in $(VIEW_CORNERS); do \
+	  test -s $(SIGNOFF_PARASITICS)/$$c.spef || { echo "views: $(SIGNOFF_PARASITICS)/$$c.spef missing, run signoff first"; exit 1; }; \
+	  test $(SIGNOFF_PARASITICS)/$$c.spef -nt $(BUILD)/6_final.odb || \
+	    { echo "views: $(SIGNOFF_PARASITICS)/$$c.spef is older than $(BUILD)/6_final.odb, run signoff again"; exit 1; }; \
+	done
+	rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS) $(LOGS)
+	@start=$$(date +%s); \
+	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds && \
+	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v && \
+	cp $(BUILD)/6_final_pg.v $(VIEWS)/$(DESIGN)_pg.v && \
+	for c in $(VIEW_CORNERS); do cp $(SIGNOFF_PARASITICS)/$$c.spef $(VIEWS)/$(DESIGN)_$$c.spef || exit 1; done && \
+	echo "7_views_copy $$(( $$(date +%s) - start )) s" | tee $(LOGS)/7_views_copy.time
+	@for session in $(VIEW_SESSIONS); do \
+	  IFS=/ read view mode corner <<< "$$session"; \
+	  name=7_views_$$(tr / _ <<< "$$session"); \
+	  echo "$$name: $(OPENROAD) flow/views.tcl"; \
+	  start=$$(date +%s); \
+	  BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) VIEW=$$view MODE=$$mode CORNER=$$corner \
+	    $(OPENROAD) flow/views.tcl > $(LOGS)/$$name.log 2>&1 || { tail -20 $(LOGS)/$$name.log; echo "$$name failed"; exit 1; }; \
+	  echo "$$name $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$$name.time; \
+	done
+	$(views_check)
+
+views-check:
+	$(views_check)
 
 # the whole sign-off, from a clean checkout
 signoff:

@@ -38,6 +38,7 @@ mkdir -p build/ci
 
 step lock signoff lock
 step model python3 model/test_model.py
+step pad_table make pad-table-check
 step function signoff_only build/ci/function --only lock,design,bench,coverage,mutants
 step place make place
 step early signoff_only build/ci/early --early build/rnc_chip/3_place.odb

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set_thread_count $threads
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $threads}]
 
 # one mode at one corner a session: with both corners loaded, latencies mix
 set mode $::env(MODE)
@@ -20,37 +20,55 @@ if {[info exists ::env(SPEF)]} {
   estimate_parasitics -placement
 }
 set block [ord::get_db_block]
-set period [get_property [get_clocks clk] period]
+set label "$mode $corners"
+
+# the timer takes GCLK low when GATE is low, whatever SCE holds. SCE holds
+# the gate open here, so GATE is held high to clock its registers as silicon does.
+set held {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set gate_pin [get_pins [$inst getName]/GATE]
+  if {[sta::pin_sim_logic_value [get_pins [$inst getName]/SCE]] eq "1" && [sta::pin_sim_logic_value $gate_pin] eq "0"} {
+    set_case_analysis 1 $gate_pin
+    lappend held $inst
+    puts "$label held open: [$inst getName] (SCE 1, GATE 0 held at 1)"
+  }
+}
 report_wns > /dev/null
 
-# arrival of the active edge of clk at a clock pin. A falling-edge register
-# sees its active edge half a period after the rising one.
-proc latency {pin} {
+# arrival of the active edge of a clock at a clock pin. A falling-edge
+# register sees its active edge half a period after the rising one.
+proc latency {pin clock} {
+  set period [get_property $clock period]
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival > $::period / 2} {
-    set arrival [expr {$arrival - $::period / 2}]
+  if {$arrival > $period / 2} {
+    set arrival [expr {$arrival - $period / 2}]
   }
   return $arrival
 }
 
-proc on_clk {pin} {
-  foreach clock [get_property $pin clocks] {
-    if {[get_name $clock] eq "clk"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# every register and sram clock pin on clk
+# every register and sram clock pin, by clock
 set arrivals {}
+set unclocked {}
+set register_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[on_clk $pin]} {
-    set iterm [sta::sta_to_db_pin $pin]
-    dict set arrivals [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [latency $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  dict set register_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $pin
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks]} {
+    lappend unclocked $iterm
+  }
+  foreach clock $clocks {
+    dict set arrivals [get_name $clock] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [latency $pin $clock]
   }
 }
-set registers [dict size $arrivals]
+set registers {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  dict set registers $name [expr {[dict exists $arrivals $name] ? [dict size [dict get $arrivals $name]] : 0}]
+}
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -59,26 +77,152 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      if {[on_clk $pin]} {
-        dict set arrivals [$inst getName]/[[$iterm getMTerm] getName] [latency $pin]
-        dict lappend srams [$inst getName] [latency $pin]
+      foreach clock [get_property $pin clocks] {
+        dict set arrivals [get_name $clock] [$inst getName]/[[$iterm getMTerm] getName] [latency $pin $clock]
+        if {[get_name $clock] eq "clk"} {
+          dict lappend srams [$inst getName] [latency $pin $clock]
+        }
       }
     }
   }
 }
 
-set values [dict values $arrivals]
-set insertion [tcl::mathfunc::max {*}$values]
-set skew [expr {$insertion - [tcl::mathfunc::min {*}$values]}]
+# insertion and skew of every clock of the mode
 set failed 0
-set label "$mode $corners"
-puts [format "clock pins on clk: %d registers, %d sram pins" $registers [expr {[dict size $arrivals] - $registers}]]
-foreach {item value limit} [list insertion $insertion $insertion_limit skew $skew $skew_limit] {
-  set verdict [expr {$value > $limit ? "FAIL" : "PASS"}]
-  if {$verdict eq "FAIL"} {
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {![dict exists $arrivals $name]} {
+    puts "FAIL $label $name insertion: no register or sram clock pin on $name"
     set failed 1
+    continue
   }
-  puts [format "%s %s %s: %.3f ns (limit %.3f)" $verdict $label $item $value $limit]
+  set values [dict values [dict get $arrivals $name]]
+  set insertion [tcl::mathfunc::max {*}$values]
+  set skew [expr {$insertion - [tcl::mathfunc::min {*}$values]}]
+  puts [format "clock pins on %s: %d registers, %d sram pins" $name [dict get $registers $name] \
+    [expr {[llength $values] - [dict get $registers $name]}]]
+  foreach {item value limit} [list insertion $insertion $insertion_limit skew $skew $skew_limit] {
+    set verdict [expr {$value > $limit ? "FAIL" : "PASS"}]
+    if {$verdict eq "FAIL"} {
+      set failed 1
+    }
+    puts [format "%s %s %s %s: %.3f ns (limit %.3f)" $verdict $label $name $item $value $limit]
+  }
+}
+
+# registers that the mode leaves without a clock. Only a clock gate that the
+# mode holds shut (GATE and SCE at 0) may stop them, since the report cannot
+# measure any other.
+set stopped {}
+set lost {}
+foreach iterm $unclocked {
+  set net [$iterm getNet]
+  set gate ""
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[$driver findITerm GCLK] ne "NULL"} {
+      set gate $driver
+      break
+    }
+    set cell [lindex [get_lib_cells -quiet */[[$driver getMaster] getName]] 0]
+    if {$cell eq "" || !([$cell is_buffer] || [$cell is_inverter]) || [$driver findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set shut [expr {$gate ne ""}]
+  set source [expr {$gate eq "" ? [[$iterm getInst] getName] : [$gate getName]}]
+  foreach enable {GATE SCE} {
+    if {$shut && [$gate findITerm $enable] ne "NULL" && [sta::pin_sim_logic_value [get_pins [$gate getName]/$enable]] ne "0"} {
+      set shut 0
+    }
+  }
+  if {$shut} {
+    dict incr stopped $source
+  } else {
+    dict incr lost $source
+  }
+}
+set count [llength $unclocked]
+if {[dict size $lost]} {
+  set failed 1
+  set names [lmap {source n} $lost {format "%s %d" $source $n}]
+  puts "FAIL $label unclocked: $count registers without a clock, [tcl::mathop::+ {*}[dict values $lost]] of them behind no gate held shut ([join [lrange $names 0 4] {, }]), so not measured"
+} elseif {$count} {
+  set names [lmap {source n} $stopped {format "%s %d" $source $n}]
+  puts "PASS $label unclocked: $count registers without a clock, all behind gates held shut ([join $names {, }])"
+} else {
+  puts "PASS $label unclocked: none"
+}
+
+# setup and hold of the registers behind the gates held open, since sign-off
+# timing of this mode leaves them without a clock
+set hold_margin [expr {[info exists ::env(CLOCK_GATED_HOLD_MARGIN)] ? $::env(CLOCK_GATED_HOLD_MARGIN) : 0.0}]
+set gated {}
+foreach gate $held {
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set cell [lindex [get_lib_cells -quiet */[[$load getMaster] getName]] 0]
+      set name [$load getName]/[[$iterm getMTerm] getName]
+      if {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[dict exists $register_pins $name]} {
+        lappend gated [get_cells -of_objects [dict get $register_pins $name]]
+      }
+    }
+  }
+}
+if {![llength $held]} {
+  puts "PASS $label gated_registers: none, no gate held open"
+} elseif {![llength $gated]} {
+  puts "FAIL $label gated_registers: no register found behind [join [lmap gate $held {$gate getName}] {, }]"
+  set failed 1
+} else {
+  set endpoints {}
+  foreach delay {max min} {
+    set slack($delay) ""
+    foreach direction {-from -to} {
+      foreach path [find_timing_paths $direction $gated -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
+        dict set endpoints [get_full_name [get_property $path endpoint]] 1
+        set value [get_property $path slack]
+        if {$slack($delay) eq "" || $value < $slack($delay)} {
+          set slack($delay) $value
+        }
+      }
+    }
+  }
+  set stage [file rootname [file tail $::env(CHECK_DB)]]
+  set file $report_dir/${stage}_${mode}_${corners}.gated_registers.rpt
+  report_checks -from $gated -path_delay min_max -digits 3 > $file
+  report_checks -to $gated -path_delay min_max -digits 3 >> $file
+  if {$slack(max) eq "" || $slack(min) eq ""} {
+    puts "FAIL $label gated_registers: [llength $gated] registers, no setup or hold path found"
+    set failed 1
+  } else {
+    set verdict [expr {$slack(max) < 0 || $slack(min) < $hold_margin ? "FAIL" : "PASS"}]
+    if {$verdict eq "FAIL"} {
+      set failed 1
+    }
+    puts [format "%s %s gated_registers: %d registers, %d endpoints, setup %+.3f ns, hold %+.3f ns (hold margin %.3f)" \
+      $verdict $label [llength $gated] [dict size $endpoints] $slack(max) $slack(min) $hold_margin]
+  }
 }
 
 # sram advance against the registers of the same clock net ahead of the
@@ -123,8 +267,8 @@ foreach inst_name [lsort [dict keys $srams]] {
             lappend nets [$output getNet]
           }
         }
-      } elseif {[dict exists $arrivals [$load getName]/[[$iterm getMTerm] getName]] && [[$load getMaster] getType] ne "BLOCK"} {
-        lappend lane [dict get $arrivals [$load getName]/[[$iterm getMTerm] getName]]
+      } elseif {[dict exists $arrivals clk [$load getName]/[[$iterm getMTerm] getName]] && [[$load getMaster] getType] ne "BLOCK"} {
+        lappend lane [dict get $arrivals clk [$load getName]/[[$iterm getMTerm] getName]]
       }
     }
   }

@@ -48,6 +48,7 @@ step utilization make check-utilization check-utilization-test
 step chains make check-chains check-chains-test CHAIN_DB=$final_db
 step floorplan make check-floorplan check-floorplan-test
 step sram_hold make sram-hold sram-hold-test HOLD_DB=$final_db HOLD_SPEF=$final_spef
+step capture make check-capture check-capture-test CAPTURE_DB=$final_db
 
 echo "=== signoff"
 wait $signoff_pid
@@ -58,6 +59,9 @@ else
     echo "signoff FAIL $((SECONDS - signoff_start))" >> "$times"
     failed="$failed signoff"
 fi
+
+# the hand-off views take the parasitics that sign-off extracted
+step views make views
 
 echo "stage times in $times"
 echo "failed steps:${failed:- none}"
