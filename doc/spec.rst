@@ -465,6 +465,10 @@ Resets
      - at the falling edge of ``spi_csn``
      - 100 ns
 
+A ``reset_sync`` releases its domain at the second rising edge of the
+domain's clock after ``rst_n`` rises. When ``rst_n`` rises within the setup
+and hold window of the first edge, the release can come one edge later.
+
 The flops of every crossing (toggles, last-seen copies and held words) are
 reset by ``rst_n`` alone, on both sides, so a soft reset never splits a pair.
 A soft reset restarts the update count ``n`` at zero and the frame assembly,
@@ -511,7 +515,11 @@ on port A and read on port B. The collar compares the functional capture
 register with the expected data one cycle later and keeps a sticky fail flag.
 No BIST cell sits between a macro's ``DOUT`` and its capture register.
 ``bist_done`` rises when the test is complete, and ``bist_fail`` is the OR of
-the collars' flags.
+the collars' flags. With the ``clk`` domain released at the second edge,
+``bist_done`` rises at the 5,129th rising edge of ``clk`` after ``rst_n``
+rises. The controller leaves its idle state at the third edge, makes the
+5,120 operations at the next 5,120 edges and waits five more for the last
+compare to pass the collars, and the output register adds one edge.
 
 Floorplan
 ---------
@@ -523,7 +531,10 @@ halos. The cell area counted for that is the synthesized area, with scan
 flops at their scan size and an allowance of about 1,000 delay cells at the
 SRAM inputs for hold. The floorplan script computes every size and position
 from the synthesized netlist and ``N_LANES``, and finds macros and pads by
-their instance names.
+their instance names. The outline was frozen with the RTL at a core of
+1,508.6 by 1,508.2 um and a die of 2,234.4 um a side. A netlist that needs
+a larger core stops the floorplan, and a smaller one keeps the frozen core
+at a lower utilization.
 
 Each lane is a tile of two facing single-port macros. The history macro
 sits above with its pins down, the coefficient macro below, mirrored, with
@@ -538,6 +549,11 @@ edge of the lane array, between the rows of bands.
 Every macro has a 40 um halo, 10 um on its pin edge so that the capture
 flops stay close to the pins, and keeps its halo from the core edge as a
 channel for pad wiring. Each lane band starts at 60% utilization or less.
+The bands are not fenced. The placer keeps each lane's logic beside the
+macros that its capture flops read, and the floorplan check holds every
+band to the 60% limit, hold allowance included. Region fences on the bands
+made global placement diverge (GPL-0305), because the placer counts the
+fixed macro and halo area inside a region into its density.
 The pad order is the lead table of the interface document for every lane
 count, so the floorplan fits the pinout and not the other way round.
 
@@ -569,7 +585,9 @@ Power grid
 The core ring is on TopMetal1 and TopMetal2 and is fed by the 8 VDD and VSS
 pad pairs. Stripes run on TopMetal1 (vertical) and TopMetal2 (horizontal),
 with Metal5 stripes (horizontal) below them and Metal1 follow-pin rails for
-the cells. The single-port macros' vertical Metal4 supply pins (``VDD!``,
+the cells. The core's Metal5 stripes are 1.2 um wide, 75.6 um apart for
+each net and centred between two rails, and the rails reach TopMetal1
+through via stacks beside them. The single-port macros' vertical Metal4 supply pins (``VDD!``,
 ``VDDARRAY!``, ``VSS!``) are crossed by the Metal5 stripes. The rotated
 two-port macro has horizontal Metal4 pins, so its grid joins them straight to
 the TopMetal1 stripes. Signals use Metal1 to Metal5 only. The static drop

@@ -1,3 +1,6 @@
+  // edges from rst_n: reset synchronizer, start, ten operations a word, collar drain, result register
+  localparam int BIST_EDGES = 2 + 1 + 10 * 512 + 5 + 1;
+
   task automatic run_bist();
     longint      start;
     longint      cycles;
@@ -13,7 +16,13 @@
       rst_n = 1'b0;
       #(2000.0);
       check(bist_done === 1'b0 && bist_fail === 1'b0, {what, ": bist_done and bist_fail low in reset"});
+
+      // release at a falling edge, then just after a rising edge, both far from the edge that samples it
       @(negedge clk);
+      if (pass == 1) begin
+        @(posedge clk);
+        #(1.0);
+      end
       rst_n = 1'b1;
       start = cycle;
 
@@ -30,6 +39,8 @@
       cycles = cycle - start;
       check(bist_done === 1'b1, $sformatf("%s: bist_done not seen within 8000 cycles", what));
       check(cycles < 6000, $sformatf("%s: BIST took %0d cycles, limit 5999", what, cycles));
+      check(cycles == BIST_EDGES, $sformatf("%s: bist_done at the %0dth clk edge after rst_n, want the %0dth", what,
+                                            cycles, BIST_EDGES));
       if (pass == 0) begin
         $display("FIGURE bist_cycles %0d", cycles);
       end
