@@ -473,6 +473,31 @@ views:
 views-check:
 	$(views_check)
 
+# the four surviving mutants of the sign-off draw, each patched into a copy
+# of the RTL and run in lockstep with the design through every bench run
+# from zeros and from all ones. About 8 minutes on 4 cores, so outside CI.
+.PHONY: mutant-lockstep mutant-lockstep-test
+
+MUTANTS_DIR := build/mutants
+LOCKSTEP_MUTANTS := 12 103 108 16
+
+mutant-lockstep:
+	@mkdir -p $(MUTANTS_DIR)
+	python3 scripts/mutant_lockstep.py --out $(MUTANTS_DIR) --jobs 4 $(LOCKSTEP_MUTANTS) 2>&1 | tee $(MUTANTS_DIR)/lockstep.log
+
+# the comparison must fail on mutant 91, the lane 2 coefficient macro enable
+# held low, which the spi run catches.
+mutant-lockstep-test:
+	@mkdir -p $(MUTANTS_DIR)
+	@log=$(MUTANTS_DIR)/lockstep_test.log; \
+	if python3 scripts/mutant_lockstep.py --out $(MUTANTS_DIR) --jobs 4 91 > $$log 2>&1; then \
+	  cat $$log; echo "mutant-lockstep passed a mutant that the bench catches"; exit 1; \
+	elif grep -q '^FAIL mutant 91: .* runs differ;' $$log; then \
+	  grep -E '^(FAIL|  )' $$log | cut -c1-200; echo "mutant-lockstep failed mutant 91, as it must"; \
+	else \
+	  tail -20 $$log; echo "mutant-lockstep did not run"; exit 1; \
+	fi
+
 # the whole sign-off, from a clean checkout
 signoff:
 	bash scripts/signoff.sh

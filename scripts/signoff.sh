@@ -49,6 +49,7 @@ step chains make check-chains check-chains-test CHAIN_DB=$final_db
 step floorplan make check-floorplan check-floorplan-test
 step sram_hold make sram-hold sram-hold-test HOLD_DB=$final_db HOLD_SPEF=$final_spef
 step capture make check-capture check-capture-test CAPTURE_DB=$final_db
+step mutant_lockstep make mutant-lockstep mutant-lockstep-test
 
 echo "=== signoff"
 wait $signoff_pid
