@@ -342,7 +342,7 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route
 eco: $(BUILD)/5_3_eco.odb
 
 $(STAMPS)/eco: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/extract.tcl flow/eco_report.tcl $(SETTINGS) $(SDC_FILES))
+	$(call stamp,$< flow/eco.tcl flow/extract.tcl flow/eco_report.tcl flow/corner_spef.tcl $(SETTINGS) $(SDC_FILES))
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 	$(call run,5_3_extract_route,EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_SPEF=$(BUILD)/5_2_route.spef $(OPENROAD) flow/extract.tcl)

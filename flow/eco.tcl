@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/corner_spef.tcl
 set_thread_count $threads
 
 load_views
@@ -16,7 +17,7 @@ if {![grt::have_routes]} {
 # changes take global-route estimates, the rest keep the extraction.
 estimate_parasitics -global_routing
 foreach corner $corners {
-  read_spef -corner $corner $::env(ECO_SPEF)
+  read_corner_spef $::env(ECO_SPEF) $corner
 }
 
 # cells as routed

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/corner_spef.tcl
 set_thread_count $threads
 
 load_views
@@ -6,7 +7,7 @@ read_db $::env(REPORT_DB)
 set ::clock_tree_built 1
 read_constraints
 foreach corner $corners {
-  read_spef -corner $corner $::env(REPORT_SPEF)
+  read_corner_spef $::env(REPORT_SPEF) $corner
 }
 
 puts "extracted: $::env(REPORT_DB)"

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/corner_spef.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $threads}]
 
 # one mode at one corner a session: with both corners loaded, latencies mix
@@ -15,7 +16,7 @@ set ::clock_tree_built 1
 read_constraints
 layer_rc
 if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
+  read_corner_spef $::env(SPEF) $corners
 } else {
   estimate_parasitics -placement
 }
