@@ -89,3 +89,12 @@ reach that check.
      - 0
      - 0
      - 796,953 (50,577 cells)
+   * - third whole sign-off: ECO stage, no ABC buffers, Metal5 core stripes (signoff_third.rst)
+     - a85511b
+     - sealed, filled GDS; sign-off FAIL, 27 passed
+     - +0.572
+     - 0
+     - -0.0019 fast, 1 endpoint
+     - 0
+     - 0
+     - 780,559
