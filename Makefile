@@ -338,18 +338,17 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route
 	$(call run,5_2_route,$(OPENROAD) flow/detail_route.tcl)
 
 # eco on the extracted routes: extraction, repair and routing of what
-# changed, then extraction again. Each extraction runs in its own session.
+# changed, then extraction again, in rounds until the extraction shows no
+# miss (flow/eco_rounds.sh). Each extraction runs in its own session.
+ECO_ROUNDS := 3
+
 eco: $(BUILD)/5_3_eco.odb
 
 $(STAMPS)/eco: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/extract.tcl flow/eco_report.tcl flow/corner_spef.tcl $(SETTINGS) $(SDC_FILES))
+	$(call stamp,$< flow/eco_rounds.sh flow/eco.tcl flow/extract.tcl flow/eco_report.tcl flow/corner_spef.tcl $(SETTINGS) $(SDC_FILES),ECO_ROUNDS=$(ECO_ROUNDS))
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
-	$(call run,5_3_extract_route,EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_SPEF=$(BUILD)/5_2_route.spef $(OPENROAD) flow/extract.tcl)
-	$(call run,5_3_report_route,REPORT_DB=$(BUILD)/5_2_route.odb REPORT_SPEF=$(BUILD)/5_2_route.spef $(OPENROAD) flow/eco_report.tcl)
-	$(call run,5_3_eco,ECO_SPEF=$(BUILD)/5_2_route.spef $(OPENROAD) flow/eco.tcl)
-	$(call run,5_3_extract_eco,EXTRACT_DB=$@ EXTRACT_SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD) flow/extract.tcl)
-	$(call run,5_3_report_eco,REPORT_DB=$@ REPORT_SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD) flow/eco_report.tcl)
+	flow/eco_rounds.sh $(BUILD) $(LOGS) $(ECO_ROUNDS)
 
 # fill and the final views
 finish: $(BUILD)/6_final.odb

@@ -20,3 +20,9 @@ proc read_corner_spef {spef corner} {
   }
   read_spef -corner $corner $scaled
 }
+
+# read_sdc takes an empty path without a word, and the reports would then
+# time nothing, so the scripts that read extraction stop first
+if {![info exists ::env(FLOW_SDC)] || ![file isfile $::env(FLOW_SDC)]} {
+  error "FLOW_SDC names no constraints file"
+}
