@@ -4,16 +4,16 @@ rnc_chip,bench_frames_end_ns,2.19227e+07
 rnc_chip,bench_frames_start_ns,2.37622e+06
 rnc_chip,bench_output_latency_cycles,950
 rnc_chip,bench_update_cycles,9408
-rnc_chip,cell_area_um2,780559
+rnc_chip,cell_area_um2,780842
 rnc_chip,core_area_um2,2.27536e+06
 rnc_chip,die_area_um2,4.99254e+06
 rnc_chip,excepted_endpoints,34860
 rnc_chip,exceptions,21
-rnc_chip,hold_slack_ns,-0.001857
+rnc_chip,hold_slack_ns,0.056952
 rnc_chip,max_delays_ns,66.04
 rnc_chip,period_ns,8.68
-rnc_chip,power_mw,74.0842
-rnc_chip,setup_slack_ns,0.572342
+rnc_chip,power_mw,74.0801
+rnc_chip,setup_slack_ns,0.623972
 rnc_chip,synth_cells,41742
 rnc_chip,timed_endpoints,68381
-rnc_chip,wire_length_um,2.70052e+06
+rnc_chip,wire_length_um,2.69739e+06
