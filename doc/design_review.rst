@@ -125,14 +125,14 @@ Results
      - Bands at 54.5%, 57.7% and 57.6% after repair; no overflow at global route of the placed and of the clock-tree database.
      - ``make check-floorplan``; runs: place, route
    * - R8
-     - Open. After the clock trunk, every SRAM input meets hold in ``func`` and ``bist`` at both corners with placement parasitics (486 hold cells in all). On the routed chip ``make sram-hold`` finds 3 pins under at the slow corner and 6 at the fast one, worst -0.075 ns and -0.031 ns at the lattice macro's ``A_DIN[19]`` (nominal extraction), and sign-off hold misses on the same pin by 0.039 ns (slow) and 0.046 ns (fast). Listed in signoff/pending.
-     - ``make sram-hold`` in ``make signoff``; runs: cts_trunk, signoff_second
+     - Passed. On the routed chip every SRAM input meets hold in every mode at every corner: worst +0.057 ns at the fast corner (lattice macro ``A_DIN[12]``) and +0.227 ns at the slow one in sign-off, and ``make sram-hold`` gives the same over 636 pins. The ECO rounds on the extraction repaired the earlier misses (``A_DIN[19]`` of the lattice macro, then lane 0's history ``A_ADDR[8]``).
+     - ``make sram-hold`` in ``make signoff``; sign-off slack; runs: signoff_second, eco_rounds, signoff_fourth
    * - R9
      - Passed. With the clock trunk every SRAM clock pin arrives 0.001 to 0.059 ns after its lane's flops, and skew over every flop and SRAM clock pin is 0.229 ns after the tree and 0.383 ns (slow) and 0.195 ns (fast) on the routed chip with extracted parasitics, against 0.6 ns.
      - ``make clock-report`` after the tree and in ``make signoff``; runs: cts_trunk, signoff_second
    * - R10
-     - Insertion and skew passed in ``shift``: 2.848 ns and 0.383 ns at the slow corner on the routed chip, 1.306 ns and 0.195 ns at the fast one. Sign-off timing in ``capture`` and ``shift`` misses hold only at the one lattice SRAM input of R8 (-0.039 ns slow, -0.046 ns fast); the tester inputs, which missed by 1.03 ns in the first whole run, now meet hold.
-     - ``make clock-report`` in ``make signoff``; sign-off slack; runs: signoff_first, signoff_second
+     - Passed. Insertion and skew in ``shift`` are 2.953 ns and 0.449 ns at the slow corner on the routed chip, 1.275 ns and 0.200 ns at the fast one. Sign-off timing in ``capture`` and ``shift`` meets setup (+4.830 ns slow) and hold (+0.057 ns fast); the tester inputs, which missed by 1.03 ns in the first whole run, meet hold.
+     - ``make clock-report`` in ``make signoff``; sign-off slack; runs: signoff_first, signoff_fourth
    * - R11
      - Passed. On the routed chip ``tdm_dout`` leaves its rising-edge register 1.507 ns after the ``tdm_bclk`` pad edge and reaches the pin at 6.808 ns through the 10 pF pad, against a requirement of 247.98 ns: +241.17 ns of slack in ``func`` at the slow corner.
      - sign-off slack, ``func`` slow; runs: signoff_second

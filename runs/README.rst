@@ -98,3 +98,21 @@ reach that check.
      - 0
      - 0
      - 780,559
+   * - ECO rounds trial: one round of b346cc6 judged by ``signoff --only slack,electrical``, rounds 2 and 3 by hand (eco_rounds.rst)
+     - b346cc6, 07c5652
+     - ECO rounds on the extracted route
+     - +0.624
+     - 0
+     - +0.0014 one round, +0.057 after round 2
+     - 0
+     - 0 (router)
+     - -
+   * - fourth whole sign-off: ECO in rounds, ``make signoff`` (signoff_fourth.rst)
+     - a916983
+     - sealed, filled GDS; SIGNOFF PASS, 29 passed
+     - +0.624
+     - 0
+     - +0.057 fast
+     - 0
+     - 0
+     - 780,840
