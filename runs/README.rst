@@ -116,3 +116,12 @@ reach that check.
      - 0
      - 0
      - 780,840
+   * - release 1.0: ``signoff --release`` (release_1_0.rst)
+     - 128bd61 (build of a916983)
+     - release bars; SIGNOFF PASS, 30 passed
+     - +0.624
+     - 0
+     - +0.057 fast
+     - 0
+     - 0
+     - 780,840
