@@ -6,6 +6,12 @@ Herblay-RNC, fully enough to verify the chip from. The arithmetic behind the
 speaker words is in the specification (Herblay-RNC specification, Number
 formats to Adaptation).
 
+Two revisions are described. Revision 1 is release 1.0. Revision 2 adds a
+divergence guard, which stops adaptation after four clamped updates in a row,
+and a new ``ID`` value. What revision 2 changes is marked as such under
+Registers, Outputs, Requests that meet and Resets, and everything else holds
+for both revisions.
+
 Pins
 ----
 
@@ -400,6 +406,70 @@ Memory spaces
 Space 3 and an index outside the listed range are refused and set
 ``STATUS.MERR``.
 
+Revision 2 registers
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - revision 1
+     - revision 2
+   * - 0x00
+     - ``ID``
+     - 0x524E4301
+     - 0x524E4302
+   * - 0x02
+     - ``STATUS``
+     - [7] reads 0
+     - [7] ``DIV`` adaptation stopped, sticky and cleared by writing 1 like bits 0 to 6
+   * - 0x03
+     - ``IRQEN``
+     - [7] reads 0, writes ignored
+     - [7] enables ``DIV`` onto ``irq``, read/write, reset 0
+
+An update is clamped when at least one of its four speaker words was
+clamped, that is when the event that sets ``STATUS.SAT`` occurred during the
+update. A hidden 2-bit count of clamped updates in a row sits behind
+``DIV``. It changes at the end of an update, in the cycle of its ``UPD``
+event:
+
+.. list-table::
+   :header-rows: 1
+
+   * - update
+     - count before
+     - ``DIV`` after
+     - count after
+   * - clamped
+     - 3
+     - set
+     - 0
+   * - clamped
+     - 0 to 2
+     - unchanged
+     - count + 1
+   * - not clamped
+     - any
+     - unchanged
+     - 0
+
+``DIV`` therefore rises at the end of exactly the fourth clamped update in a
+row. A frame dropped by an overrun, or not started because ``CTRL.EN`` is
+clear, is not an update and leaves the count as it is. Writing 1 to
+``STATUS[7]`` clears ``DIV`` and restarts the count at 0. While ``DIV`` is
+set the count goes on counting clamped updates, and it cannot be read.
+
+Every update that starts while ``DIV`` is set runs without adaptation, as if
+``CTRL.ADAPT`` were clear, so it writes no speaker coefficient. An update
+samples ``CTRL.ADAPT`` and not ``DIV`` at the clock edge that accepts its
+frame (frame complete, ``CTRL.EN`` set, no update running), with ``DIV``
+taken as it stands after that edge. ``CTRL.ADAPT`` keeps and reads back the
+value the host wrote, and ``DIV`` never changes it. Because ``DIV`` can only
+rise at the end of an update, the update that sets it has already adapted as
+it began.
+
 Outputs
 -------
 
@@ -422,8 +492,35 @@ Outputs
 With ``IRQEN`` set, the rising edge of ``irq`` marks these events at the
 pins.
 
+Revision 2 outputs
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - revision 2
+   * - ``irq``
+     - high while any sticky ``STATUS`` bit 0 to 7 is set with its ``IRQEN`` bit
+   * - ``mute``
+     - also high while ``STATUS.DIV`` is set
+   * - ``fault``
+     - also high while ``STATUS.DIV`` is set
+
+The three pins are registered as in revision 1, so they follow ``DIV`` one
+``clk`` cycle later. The TDM port sends zero speaker words while ``mute`` is
+high, so every update that starts with ``DIV`` set goes out as zero. An
+update that adapts ends while slots 8 to 11 of its own frame are sent, and
+one that does not adapt ends before slot 8 (Herblay-RNC specification, Frame
+schedule). In the frame whose update sets ``DIV``, the speaker bits sent
+after ``mute`` has crossed into the ``tdm_bclk`` domain are zero. When that
+update adapts, they are zero from a bit in slots 8 to 11 that depends on
+``N_LANES``, and when it does not, all four words are zero.
+
 Requests that meet
 ------------------
+
+This table holds for revisions 1 and 2.
 
 .. list-table::
    :header-rows: 1
@@ -463,6 +560,40 @@ Requests that meet
    * - write to ``CTRL.SRST`` together with other ``CTRL`` bits
      - the soft reset wins, ``CTRL`` returns to its reset value
 
+Revision 2 adds the cases of the divergence guard. The end of an update is
+the cycle of its ``UPD`` event, and the count is the hidden count of clamped
+updates in a row.
+
+.. list-table:: Revision 2 only
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - write of 1 to ``STATUS[7]`` in the cycle of the end of the fourth clamped update in a row
+     - ``DIV`` stays set (the set wins), the count is 0
+   * - write of 1 to ``STATUS[7]`` in the cycle of the end of any other update
+     - ``DIV`` is cleared, the count is 0, and that update is not counted
+   * - write of 1 to ``STATUS[7]`` while ``DIV`` is clear
+     - the count restarts at 0
+   * - write to ``STATUS`` with bit 7 clear, for example clearing ``SAT`` during a clamped update
+     - ``DIV`` and the count are unchanged, and the update still counts as clamped
+   * - update without a clamp while ``STATUS.SAT`` is still set from an earlier update
+     - not clamped, the count restarts at 0
+   * - ``DIV`` rises at the clock edge that accepts the next frame
+     - the new update runs without adaptation
+   * - a clearing write of ``DIV`` takes effect at the clock edge that accepts a frame
+     - the new update adapts if ``CTRL.ADAPT`` is set
+   * - write to ``CTRL.ADAPT`` while ``DIV`` is set
+     - stored and read back at once, it takes effect at the first update that starts after ``DIV`` is cleared
+   * - memory write to a speaker coefficient while ``DIV`` is set
+     - written as in revision 1, and while ``DIV`` stays set the following updates use it for their output and leave it unchanged
+   * - soft reset during an update, with the count above 0 or ``DIV`` set
+     - the update is abandoned as in revision 1 and never counted, ``DIV`` and the count are cleared
+   * - frame dropped by an overrun while the count is above 0
+     - not an update, the count is unchanged, and the running update is counted at its end
+   * - frame complete with ``CTRL.EN`` clear while the count is above 0
+     - not an update, the count is unchanged
+
 Resets
 ------
 
@@ -484,3 +615,7 @@ Resets
 
 The first transaction after ``rst_n`` rises is framed from its first bit,
 whatever the speed of ``spi_sck``.
+
+In revision 2 both core resets (``rst_n`` and ``CTRL.SRST``) also clear
+``STATUS.DIV`` and the count of clamped updates, and ``IRQEN[7]`` resets to
+0. The minimum lengths are those of revision 1.

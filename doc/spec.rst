@@ -16,6 +16,10 @@ document (Herblay-RNC interface). This document gives the arithmetic, the
 schedule, the memories, the internal structure, the clocks and resets, the
 test modes and the floorplan.
 
+Revision 1 is release 1.0. Revision 2 is a functional change to it that adds
+a divergence guard and a new chip identifier. Its structure is given in the
+section Revision 2, and everything else holds for both revisions.
+
 Units
 -----
 
@@ -350,6 +354,53 @@ After every core reset the sequencer writes all 512 words of every macro in
 parallel, one address a cycle. Lane memories get zero. The lattice state gets
 the values in its table, so energies start at 1 and conversion factors at
 ``2^30``. The clear takes 512 cycles.
+
+Revision 2
+----------
+
+Revision 2 stops adaptation after four clamped updates in a row and reports
+it in ``STATUS.DIV``. The rule as the host sees it, with the cases that meet
+in one cycle, is in the interface document (Herblay-RNC interface, Revision 2
+registers, Revision 2 outputs and Requests that meet). The guard is placed in
+``csr``, which already holds the sticky status bits and receives both events
+that it needs: the clamp event ``evt_sat`` from ``output_combine`` and the
+update end ``evt_upd`` from the sequencer. No other unit holds any of its
+state.
+
+.. list-table:: Registers added to ``csr``
+   :header-rows: 1
+
+   * - register
+     - function
+   * - ``clamp_seen``
+     - set by ``evt_sat``, cleared at ``evt_upd``, so it marks the running update as clamped
+   * - ``div_count[1:0]``
+     - clamped updates in a row, changed at ``evt_upd`` and cleared by a write of 1 to ``STATUS[7]``
+   * - ``div``
+     - ``STATUS[7]``, set at the ``evt_upd`` that ends the fourth clamped update in a row
+   * - ``irq_enable[7]``
+     - ``IRQEN[7]``
+
+The last ``evt_sat`` of an update comes with the last speaker word, at least
+one cycle before its ``evt_upd`` even when the update does not adapt, so
+``clamp_seen`` is complete when the count changes. The soft reset clears the
+four registers with the rest of the ``clk`` domain. A soft reset in
+mid-update stops the update before its ``evt_upd``, so that update is never
+counted.
+
+In revision 1 the sequencer register ``adapt_q`` samples the ``CTRL.ADAPT``
+bit from ``csr`` at the edge that accepts a frame, and the adapt phase runs
+only when it is set. In revision 2 ``csr`` gives the sequencer ``CTRL.ADAPT``
+and not the next-state value of ``div`` in place of the bit itself, and the
+sequencer is unchanged. A ``div`` that is set, or cleared by a host write, at
+the accepting edge therefore already applies to the new update. The
+``CTRL.ADAPT`` bit itself is kept and read back as written. An update that
+starts with ``div`` set skips the adapt phase exactly as one with
+``CTRL.ADAPT`` clear, so it ends after the lattice and output phases and its
+``UCYCLES`` is the same as for such an update.
+
+``div`` joins the terms of the registered ``irq`` (through ``irq_enable[7]``),
+``mute`` and ``fault`` outputs of ``csr``, and ``ID`` reads 0x524E4302.
 
 Internal interfaces
 -------------------
