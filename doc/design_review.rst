@@ -148,3 +148,58 @@ Results
    * - D4
      - Passed: after the input 1, 2 the first stage's backward energy is 0.2000008 of the input energy scale, against 0.1999995 from least squares.
      - model checks
+
+Revision 2 review
+-----------------
+
+The revision 2 specification, the interface's revision 2 parts and the ECO
+plan were read against the requirements before the RTL patch was written,
+by a reviewer who had no part in the change. The reviewer worked cycle
+cases through the release RTL and the patch logic and queried the release
+database for loads on the patch's nets. Each finding below was fixed in the
+documents, the sign-off configuration or the ECO scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The ``[frozen]`` exceptions named the new registers with ``$_DFF_PN0_`` suffixes, but synthesis of the counter and flag with their enables gives ``$_DFFE_PN0P_``. A name that matches nothing fails sign-off, and without the entries the five new clock sinks break ``clock_tree``.
+     - medium
+     - The exceptions are taken from the names that the revision 2 synthesis gives, and the ECO script stops if a new register of that netlist is not one that the patch makes.
+     - Sign-off ``frozen`` in the revision 2 run.
+   * - E2
+     - The plan bounded cells added, moved, removed and resized and nets routed again, but the configuration had no ``[[goal]]``, so a round that added hundreds of hold buffers or resized start cells would still pass.
+     - medium
+     - Goals on ``cells_added``, ``cells_moved``, ``cells_removed``, ``cells_resized`` and ``nets_rerouted``, each with its reason in the configuration.
+     - Sign-off ``goals`` in the revision 2 run.
+   * - E3
+     - The release's ECO rounds upsize a driver over its capacitance limit with ``swapMaster`` and do not read the do-not-touch mark, so a start driver that takes the patch's loads could be resized and then moved by legalization.
+     - low
+     - The resized and moved start cells are held at zero by sign-off goals, and the rounds' log gives the count of upsized drivers.
+     - Sign-off ``goals`` and ``frozen`` placement; the rounds' log line ``drivers upsized for capacitance``.
+   * - E4
+     - The plan expected one clock leaf and one reset net to be routed again, but most leaves near ``csr`` carry 7 or 8 loads, so the five registers spread over several leaves, reset nets and scan enable nets, and a routing bound from the plan's figure would fail.
+     - low
+     - The plan gives up to five nets of each kind, and the bound on nets routed again is set from the run.
+     - The ECO log (loads on each chosen net) and ``make clock-report`` on the revision 2 database.
+   * - E5
+     - The interface said every update that starts with ``DIV`` set goes out as zero, but a clear of ``DIV`` after the frame is accepted and before the words are loaded at E(254) lets the unadapted words out.
+     - low
+     - The interface gives the pin behaviour by ``mute`` as it reaches the ``tdm_bclk`` domain, and says that a clear before E(250) lets the words out.
+     - Bench run ``divergence``: speaker words at the pins checked against the model in every frame.
+   * - E6
+     - A write of ``CTRL.ADAPT`` while ``DIV`` is set was said to take effect at the first update that starts after the clear, but ``adapt_q`` samples at the edge that accepts the frame, which can come before the start when a memory access is pending.
+     - low
+     - The row now says the first update whose frame is accepted after ``DIV`` is cleared.
+     - Bench run ``divergence``: coefficients read back after the clear.
+   * - E7
+     - The bits of slot 11 cut off in the frame whose update sets ``DIV`` were not given, so a pin checker could not tell a cut word from a wrong one (0xFFFFF0 goes out near 0xFF8000).
+     - low
+     - The interface gives the window at ``N_LANES`` = 3: as computed up to the bit sampled at E(360), zero from E(363).
+     - Bench run ``divergence``: slot 11 of that frame checked against the window.

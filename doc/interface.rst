@@ -508,14 +508,23 @@ Revision 2 outputs
      - also high while ``STATUS.DIV`` is set
 
 The three pins are registered as in revision 1, so they follow ``DIV`` one
-``clk`` cycle later. The TDM port sends zero speaker words while ``mute`` is
-high, so every update that starts with ``DIV`` set goes out as zero. An
-update that adapts ends while slots 8 to 11 of its own frame are sent, and
-one that does not adapt ends before slot 8 (Herblay-RNC specification, Frame
-schedule). In the frame whose update sets ``DIV``, the speaker bits sent
-after ``mute`` has crossed into the ``tdm_bclk`` domain are zero. When that
-update adapts, they are zero from a bit in slots 8 to 11 that depends on
-``N_LANES``, and when it does not, all four words are zero.
+``clk`` cycle later. The TDM port takes ``mute`` into the ``tdm_bclk``
+domain through a two-flop synchronizer and sends a zero bit while it is high
+there. Speaker bits are therefore zero from two or three ``tdm_bclk`` edges
+after ``DIV`` rises until two or three edges after it is cleared. The words
+of an update that starts while ``DIV`` is set go out as zero unless ``DIV``
+is cleared before they are sent, and a clear before E(250) lets all four go
+out as computed.
+
+An update that adapts ends during slot 11 of its own frame, and one that
+does not adapt ends before slot 8 (Herblay-RNC specification, Frame
+schedule). In the frame whose update sets ``DIV``, all four words are zero
+when that update did not adapt. When it adapted, slots 8 to 10 go out as
+computed, and slot 11 goes out as computed up to a bit and as zero after it.
+At ``N_LANES`` = 3 the update ends about 9,410 ``clk`` cycles after E(191),
+between E(358) and E(359), so the bits that the hub samples up to E(360) are
+as computed and those from E(363) on are zero. The two bits between depend
+on the phase of ``clk`` against ``tdm_bclk``.
 
 Requests that meet
 ------------------
@@ -584,7 +593,7 @@ updates in a row.
    * - a clearing write of ``DIV`` takes effect at the clock edge that accepts a frame
      - the new update adapts if ``CTRL.ADAPT`` is set
    * - write to ``CTRL.ADAPT`` while ``DIV`` is set
-     - stored and read back at once, it takes effect at the first update that starts after ``DIV`` is cleared
+     - stored and read back at once, it takes effect at the first update whose frame is accepted after ``DIV`` is cleared
    * - memory write to a speaker coefficient while ``DIV`` is set
      - written as in revision 1, and while ``DIV`` stays set the following updates use it for their output and leave it unchanged
    * - soft reset during an update, with the count above 0 or ``DIV`` set
