@@ -508,3 +508,5 @@ clean:
 	rm -rf $(BUILD) build/count
 
 FORCE:
+
+include eco/rev2.mk
