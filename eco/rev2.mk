@@ -89,3 +89,9 @@ $(REV2)/6_final.gds: $(REV2_STAMPS)/gds
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
 	  klayout -n sg13g2 -zz -r flow/seal_fill.py -rd in_gds=$(REV2)/6_1_merged.gds -rd out_gds=$@ -rd threads=4 2>&1 \
 	  | tee $(REV2_LOGS)/6_2_seal_fill.log
+
+# the README's picture: revision 2 with its cells marked against release 1.0
+.PHONY: chip-picture
+
+chip-picture: $(REV2)/6_final.odb $(BUILD)/6_final.odb
+	klayout -zz -r scripts/chip_picture.py -rd def=$(REV2)/6_final.def -rd base_def=$(BUILD)/6_final.def -rd png=runs/chip.png

@@ -23,9 +23,9 @@ step() {
 }
 
 signoff_only() {
-    local out=$1
-    shift
-    signoff run signoff/rnc_chip.toml "$@" --out "$out" | tee "$out.log"
+    local config=$1 out=$2
+    shift 2
+    signoff run "$config" "$@" --out "$out" | tee "$out.log"
     local verdict
     verdict=$(tail -n 1 "$out.log")
     case "$verdict" in
@@ -39,14 +39,19 @@ mkdir -p build/ci
 step lock signoff lock
 step model python3 model/test_model.py
 step pad_table make pad-table-check
-step function signoff_only build/ci/function --only lock,design,bench,coverage,mutants
+step function signoff_only signoff/rnc_chip.toml build/ci/function --only lock,design,bench,coverage,mutants
+step rev2_src make rev2-src
+step rev2_model python3 build/rnc_chip_rev2/src/model/test_model.py
+step rev2_cases make rev2-cases-check
+step rev2_function signoff_only signoff/rnc_chip_rev2.toml build/ci/rev2_function --only lock,design,bench,coverage
 step place make place
-step early signoff_only build/ci/early --early build/rnc_chip/3_place.odb
+step early signoff_only signoff/rnc_chip.toml build/ci/early --early build/rnc_chip/3_place.odb
 step floorplan make check-floorplan
 step floorplan_fault make check-floorplan-test
 step reset_sim make reset-sim
 step reset_sim_fault make reset-sim-test
 step scan_sim make scan-sim-test
+step rev2_reset_sim bash -c "cd build/rnc_chip_rev2/src && RESET_DIR=../checks/reset_sim bash scripts/reset_sim.sh"
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# chip from a clean checkout to the filled GDS, the project's own checks on
-# it, then the sign-off command in every mode
+# release 1.0 and revision 2 from a clean checkout to their filled GDS, the
+# project's own checks on each, and the sign-off command on each
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -34,12 +34,17 @@ if [[ $failed == *flow* ]]; then
     exit 1
 fi
 
-# the sign-off command runs beside the project's own checks, which read the
-# same final database and GDS
+# each sign-off command runs beside the project's own checks, which read
+# the same final database and GDS; the revision 2 layout is built while
+# release 1.0 is judged
+signoff_jobs=${SIGNOFF_JOBS:-7}
+rev2=build/rnc_chip_rev2
 verdict_log=$build/logs/signoff_run.log
 signoff_start=$SECONDS
-signoff run signoff/rnc_chip.toml ${SIGNOFF_ARGS:-} > "$verdict_log" 2>&1 &
+signoff run signoff/rnc_chip.toml -j "$signoff_jobs" ${SIGNOFF_ARGS:-} > "$verdict_log" 2>&1 &
 signoff_pid=$!
+
+step rev2_flow make rev2-gds
 
 step scan_sim make scan-sim-test SCAN_DB=$final_db
 step reset_sim make reset-sim reset-sim-test
@@ -51,18 +56,47 @@ step sram_hold make sram-hold sram-hold-test HOLD_DB=$final_db HOLD_SPEF=$final_
 step capture make check-capture check-capture-test CAPTURE_DB=$final_db
 step mutant_lockstep make mutant-lockstep mutant-lockstep-test
 
-echo "=== signoff"
-wait $signoff_pid
-cat "$verdict_log"
-if tail -n 1 "$verdict_log" | grep -Eq '^SIGNOFF (PASS|OPEN)'; then
-    echo "signoff pass $((SECONDS - signoff_start))" >> "$times"
+verdict() {
+    local name=$1 log=$2 pid=$3 start=$4
+    echo "=== signoff $name"
+    wait "$pid"
+    cat "$log"
+    if tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN)'; then
+        echo "signoff_$name pass $((SECONDS - start))" >> "$times"
+    else
+        echo "signoff_$name FAIL $((SECONDS - start))" >> "$times"
+        failed="$failed signoff_$name"
+    fi
+}
+verdict rnc_chip "$verdict_log" $signoff_pid $signoff_start
+
+# revision 2: its own sign-off configuration, and the same own checks on
+# its database and on the patched RTL
+rev2_db=$rev2/6_final.odb
+rev2_spef=$rev2/6_final.spef
+if [[ $failed == *rev2_flow* ]]; then
+    echo "no revision 2 layout"
 else
-    echo "signoff FAIL $((SECONDS - signoff_start))" >> "$times"
-    failed="$failed signoff"
+    rev2_log=$rev2/logs/signoff_run.log
+    rev2_start=$SECONDS
+    signoff run signoff/rnc_chip_rev2.toml -j "${SIGNOFF_REV2_JOBS:-12}" ${SIGNOFF_ARGS:-} > "$rev2_log" 2>&1 &
+    rev2_pid=$!
+
+    export SCAN_DIR=$rev2/checks/scan_sim
+    step rev2_scan_sim env BUILD_DIR=$rev2 make scan-sim-test BUILD=$rev2 SCAN_DB=$rev2_db
+    unset SCAN_DIR
+    step rev2_reset_sim bash -c "cd $rev2/src && RESET_DIR=../checks/reset_sim bash scripts/reset_sim.sh 2>&1 | grep -v 'sorry: ifnone'"
+    step rev2_clock_report env BUILD_DIR=$rev2 make clock-report clock-report-test BUILD=$rev2 CLOCK_DB=$rev2_db CLOCK_SPEF=$rev2_spef
+    step rev2_chains env BUILD_DIR=$rev2 make check-chains check-chains-test BUILD=$rev2 CHAIN_DB=$rev2_db
+    step rev2_sram_hold env BUILD_DIR=$rev2 make sram-hold BUILD=$rev2 HOLD_DB=$rev2_db HOLD_SPEF=$rev2_spef
+    step rev2_capture env BUILD_DIR=$rev2 make check-capture check-capture-test BUILD=$rev2 CAPTURE_DB=$rev2_db
+
+    verdict rnc_chip_rev2 "$rev2_log" $rev2_pid $rev2_start
 fi
 
 # the hand-off views take the parasitics that sign-off extracted
 step views make views
+step rev2_views env BUILD_DIR=$rev2 make views BUILD=$rev2 SIGNOFF_PARASITICS=build/signoff/rnc_chip_rev2/parasitics
 
 echo "stage times in $times"
 echo "failed steps:${failed:- none}"
