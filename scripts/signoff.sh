@@ -90,6 +90,8 @@ else
     step rev2_chains env BUILD_DIR=$rev2 make check-chains check-chains-test BUILD=$rev2 CHAIN_DB=$rev2_db
     step rev2_sram_hold env BUILD_DIR=$rev2 make sram-hold BUILD=$rev2 HOLD_DB=$rev2_db HOLD_SPEF=$rev2_spef
     step rev2_capture env BUILD_DIR=$rev2 make check-capture check-capture-test BUILD=$rev2 CAPTURE_DB=$rev2_db
+    # the revision 2 draw leaves the same four mutations as the release's
+    step rev2_mutant_lockstep python3 $rev2/src/scripts/mutant_lockstep.py --out $rev2/mutants --jobs 4 12 103 108 16
 
     verdict rnc_chip_rev2 "$rev2_log" $rev2_pid $rev2_start
 fi
