@@ -60,14 +60,15 @@ $(REV2)/5_2_route.odb: $(REV2_STAMPS)/route
 	  | tee $(REV2_LOGS)/5_2_eco_route.log && \
 	echo "5_2_eco_route $$(( $$(date +%s) - start )) s" | tee $(REV2_LOGS)/5_2_eco_route.time
 
-# extraction and repair rounds, fill and views, GDS: the release's scripts
+# extraction, and repair rounds where it shows a miss; then fill and views
+# and the GDS by the release's scripts
 rev2-eco: $(REV2)/5_3_eco.odb
 
 $(REV2_STAMPS)/eco: $(REV2)/5_2_route.odb FORCE
-	$(call stamp,$< flow/eco_rounds.sh flow/eco.tcl flow/extract.tcl flow/eco_report.tcl flow/corner_spef.tcl $(SETTINGS) $(SDC_FILES),ECO_ROUNDS=$(ECO_ROUNDS))
+	$(call stamp,$< eco/rev2_rounds.sh flow/eco.tcl flow/extract.tcl flow/eco_report.tcl flow/corner_spef.tcl $(SETTINGS) $(SDC_FILES),ECO_ROUNDS=$(ECO_ROUNDS))
 
 $(REV2)/5_3_eco.odb: $(REV2_STAMPS)/eco
-	BUILD_DIR=$(REV2) flow/eco_rounds.sh $(REV2) $(REV2_LOGS) $(ECO_ROUNDS)
+	BUILD_DIR=$(REV2) eco/rev2_rounds.sh $(REV2) $(REV2_LOGS) $(ECO_ROUNDS)
 
 rev2-finish: $(REV2)/6_final.odb
 
@@ -95,3 +96,27 @@ $(REV2)/6_final.gds: $(REV2_STAMPS)/gds
 
 chip-picture: $(REV2)/6_final.odb $(BUILD)/6_final.odb
 	klayout -zz -r scripts/chip_picture.py -rd def=$(REV2)/6_final.def -rd base_def=$(BUILD)/6_final.def -rd png=runs/chip.png
+
+# the kit's antenna deck with no diode credited above the layer that joins
+# it, on any GDS (runs/antenna_strict.rst). Markers do not fail the target,
+# a deck that stops or a report that can't be read does.
+.PHONY: antenna-strict antenna-strict-test
+
+antenna-strict:
+	@test -n "$(GDS)" || { echo "antenna-strict: give the layout, as in make antenna-strict GDS=$(BUILD)/6_final.gds"; exit 1; }
+	bash scripts/antenna_strict.sh $(GDS) build/antenna/$(notdir $(patsubst %/,%,$(dir $(GDS))))
+
+# the summary must fail on an empty report and on one cut inside a marker.
+antenna-strict-test:
+	@mkdir -p build/antenna/tests
+	@: > build/antenna/tests/antenna_empty.lyrdb
+	@for report in build/antenna/tests/antenna_empty.lyrdb tests/cases/antenna_truncated.lyrdb; do \
+	  log=build/antenna/tests/$$(basename $$report .lyrdb).log; \
+	  if bash scripts/antenna_strict.sh --report $$report > $$log 2>&1; then \
+	    cat $$log; echo "antenna-strict read $$report"; exit 1; \
+	  elif grep -q '^ANTENNA FAIL: .* cannot be read' $$log; then \
+	    cat $$log; echo "antenna-strict failed on $$report, as it must"; \
+	  else \
+	    tail -20 $$log; echo "antenna-strict did not run on $$report"; exit 1; \
+	  fi; \
+	done

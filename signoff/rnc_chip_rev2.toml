@@ -17,6 +17,33 @@ except = ["u_core.u_csr.div$_DFF_PN0_", "u_core.u_csr.div_count\\[0\\]$_DFFE_PN0
           "u_core.u_csr.clamp_seen$_DFF_PN0_", "u_core.u_csr.irq_enable\\[7\\]$_DFFE_PN0P_"]
 reason = "the five registers of revision 2 are new sinks on leaf nets of the existing clock tree"
 
+
+# the ECO's own targets
+# the patch is 5 registers and 47 gates, and the extraction of its routes
+# showed no miss, so no repair cell joins them
+[[goal]]
+figure = "cells_added"
+max = 52
+
+# every start cell keeps its place, its size and its existence
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# 90 nets change connections, and the detailed router moves the wires of
+# about 40 neighbours to make room for them (127 on the first route)
+[[goal]]
+figure = "nets_rerouted"
+max = 140
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rnc_chip_func.sdc"]
