@@ -76,6 +76,8 @@ if {[info exists ::env(SCAN_FAULT_CHAIN)]} {
   set skipped [lindex $members $middle]
   set target [lindex $members [expr {$middle + 1}]]
   set source [$skipped getNet]
+  # the revision 2 database keeps its start cells do-not-touch
+  [$target getInst] setDoNotTouch 0
   $target disconnect
   $target connect $source
   puts "fault: chain $::env(SCAN_FAULT_CHAIN) bypasses [[$skipped getInst] getName]"

@@ -8,6 +8,12 @@ read_db $database
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# the revision 2 database keeps its start cells do-not-touch, which forbids
+# the edits of the fault
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+
 set single {}
 set dual {}
 foreach inst [$block getInsts] {

@@ -7,6 +7,12 @@ if {[info exists ::env(FAULT_DB)]} {
 read_db $database
 set block [ord::get_db_block]
 
+# the revision 2 database keeps its start cells do-not-touch, which forbids
+# the edits of the fault
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+
 # delay cells on the way to the macro inputs taken out again, their loads
 # moved back to the cell's input net
 set removed 0
