@@ -82,14 +82,16 @@ else
     signoff run signoff/rnc_chip_rev2.toml -j "${SIGNOFF_REV2_JOBS:-12}" ${SIGNOFF_ARGS:-} > "$rev2_log" 2>&1 &
     rev2_pid=$!
 
+    # the release's targets run on the revision 2 database by its paths;
+    # -o keeps make from building that database by the release's rules
     export SCAN_DIR=$rev2/checks/scan_sim
-    step rev2_scan_sim env BUILD_DIR=$rev2 make scan-sim-test BUILD=$rev2 SCAN_DB=$rev2_db
+    step rev2_scan_sim env BUILD_DIR=$rev2 make -o $rev2_db scan-sim-test BUILD=$rev2 SCAN_DB=$rev2_db
     unset SCAN_DIR
     step rev2_reset_sim bash -c "cd $rev2/src && RESET_DIR=../checks/reset_sim bash scripts/reset_sim.sh 2>&1 | grep -v 'sorry: ifnone'"
-    step rev2_clock_report env BUILD_DIR=$rev2 make clock-report clock-report-test BUILD=$rev2 CLOCK_DB=$rev2_db CLOCK_SPEF=$rev2_spef
-    step rev2_chains env BUILD_DIR=$rev2 make check-chains check-chains-test BUILD=$rev2 CHAIN_DB=$rev2_db
-    step rev2_sram_hold env BUILD_DIR=$rev2 make sram-hold BUILD=$rev2 HOLD_DB=$rev2_db HOLD_SPEF=$rev2_spef
-    step rev2_capture env BUILD_DIR=$rev2 make check-capture check-capture-test BUILD=$rev2 CAPTURE_DB=$rev2_db
+    step rev2_clock_report env BUILD_DIR=$rev2 make -o $rev2_db clock-report clock-report-test BUILD=$rev2 CLOCK_DB=$rev2_db CLOCK_SPEF=$rev2_spef
+    step rev2_chains env BUILD_DIR=$rev2 make -o $rev2_db check-chains check-chains-test BUILD=$rev2 CHAIN_DB=$rev2_db
+    step rev2_sram_hold env BUILD_DIR=$rev2 make -o $rev2_db sram-hold BUILD=$rev2 HOLD_DB=$rev2_db HOLD_SPEF=$rev2_spef
+    step rev2_capture env BUILD_DIR=$rev2 make -o $rev2_db check-capture check-capture-test BUILD=$rev2 CAPTURE_DB=$rev2_db
     # the revision 2 draw leaves the same four mutations as the release's
     step rev2_mutant_lockstep python3 $rev2/src/scripts/mutant_lockstep.py --out $rev2/mutants --jobs 4 12 103 108 16
 
@@ -98,7 +100,7 @@ fi
 
 # the hand-off views take the parasitics that sign-off extracted
 step views make views
-step rev2_views env BUILD_DIR=$rev2 make views BUILD=$rev2 SIGNOFF_PARASITICS=build/signoff/rnc_chip_rev2/parasitics
+step rev2_views env BUILD_DIR=$rev2 make -o $rev2_db views BUILD=$rev2 SIGNOFF_PARASITICS=build/signoff/rnc_chip_rev2/parasitics
 
 echo "stage times in $times"
 echo "failed steps:${failed:- none}"
