@@ -203,3 +203,26 @@ documents, the sign-off configuration or the ECO scripts.
      - low
      - The interface gives the window at ``N_LANES`` = 3: as computed up to the bit sampled at E(360), zero from E(363).
      - Bench run ``divergence``: slot 11 of that frame checked against the window.
+
+.. list-table:: Revision 2 results
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - id
+     - outcome
+     - run
+   * - E1
+     - Passed. The exceptions name the five registers as synthesis gives them, and ``frozen`` passes with 5 clock tree changes allowed and every exception matching a change.
+     - sign-off ``frozen``, revision 2; run record Fifth whole sign-off
+   * - E2
+     - Passed. Cells added 52 (bound 52), moved, resized and removed 0, nets routed again 127 (bound 140).
+     - sign-off ``goals``, revision 2
+   * - E3
+     - Passed. The extraction of the routed patch showed no miss, so no repair round ran and no start cell was resized.
+     - runs/eco_rev2.rst
+   * - E4
+     - Passed. The five registers took three clock leaves, five reset nets and four scan enable nets, each at 8 loads or fewer. ``clk`` insertion and skew are 2.890 ns and 0.361 ns in ``func`` and 2.954 ns and 0.449 ns in ``shift`` at the slow corner, against 2.890, 0.360, 2.953 and 0.449 ns in release 1.0.
+     - ECO log; ``make clock-report`` on the revision 2 database
+   * - E5, E6, E7
+     - Documents fixed. The ``divergence`` run checks the speaker words at the pins against the bench model in every frame, the frame in which ``DIV`` rises as the model's bits up to some bit of slots 8 to 11 and zero after it (the E(360) to E(363) window itself is not checked), and the coefficients read back after a clear. The clear of E5 between frame accept and E(250), and the pending memory access of E6, are not driven by the bench.
+     - bench ``divergence`` on RTL and both netlists
