@@ -125,3 +125,21 @@ reach that check.
      - 0
      - 0
      - 780,840
+   * - revision 2 ECO on the release 1.0 database, patch routed, no repair round (eco_rev2.rst)
+     - 371eb68, 58b1b70
+     - patch placed and routed, extracted
+     - +0.624
+     - 0
+     - +0.057 fast
+     - 0
+     - 0 (router)
+     - -
+   * - fifth whole sign-off: release 1.0 rebuilt and revision 2, ``make signoff`` (signoff_fifth.rst)
+     - 58b1b70
+     - sealed, filled GDS of both; SIGNOFF PASS, 28 and 29 passed
+     - +0.624 / +0.624
+     - 0
+     - +0.057 fast
+     - 0
+     - 0
+     - 780,842 / 781,551
