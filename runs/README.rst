@@ -143,3 +143,12 @@ reach that check.
      - 0
      - 0
      - 780,842 / 781,551
+   * - release 1.1 (revision 2): ``signoff --release`` (release_1_1.rst)
+     - f7925a4 (build of 58b1b70)
+     - release bars; SIGNOFF PASS, 31 passed
+     - +0.624
+     - 0
+     - +0.057 fast
+     - 0
+     - 0
+     - 781,551
