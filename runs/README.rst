@@ -152,3 +152,12 @@ reach that check.
      - 0
      - 0
      - 781,551
+   * - sixth whole sign-off: ``make signoff`` after the fixes of the own steps (signoff_sixth.rst)
+     - 5e69923
+     - sealed, filled GDS of both; SIGNOFF PASS, 30 and 31 passed, every own step passing
+     - +0.624 / +0.624
+     - 0
+     - +0.057 fast
+     - 0
+     - 0
+     - 780,842 / 781,551
