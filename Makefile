@@ -510,3 +510,5 @@ clean:
 FORCE:
 
 include eco/rev2.mk
+
+include derivative/rnc_chip_4lane.mk

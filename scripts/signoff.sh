@@ -1,14 +1,18 @@
 #!/usr/bin/env bash
-# release 1.0 and revision 2 from a clean checkout to their filled GDS, the
-# project's own checks on each, and the sign-off command on each
+# releases 1.0 and 1.1 and the four-lane derivative from a clean checkout to
+# their filled GDS, the project's own checks on each, and the sign-off
+# command on each
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+levels=${SIGNOFF_LEVELS:-"rnc_chip rnc_chip_rev2 rnc_chip_4lane"}
 build=build/rnc_chip
+rev2=build/rnc_chip_rev2
+d4=build/rnc_chip_4lane
 final_db=$build/6_final.odb
 final_spef=$build/6_final.spef
-times=$build/logs/signoff_times.txt
-mkdir -p $build/logs
+times=build/signoff_times.txt
+mkdir -p $build/logs $d4/logs
 : > "$times"
 
 failed=""
@@ -27,34 +31,9 @@ step() {
     fi
 }
 
-# the flow stops here if the layout can't be built
-step flow make gds
-if [[ $failed == *flow* ]]; then
-    echo "no final layout"
-    exit 1
-fi
-
-# each sign-off command runs beside the project's own checks, which read
-# the same final database and GDS; the revision 2 layout is built while
-# release 1.0 is judged
-signoff_jobs=${SIGNOFF_JOBS:-7}
-rev2=build/rnc_chip_rev2
-verdict_log=$build/logs/signoff_run.log
-signoff_start=$SECONDS
-signoff run signoff/rnc_chip.toml -j "$signoff_jobs" ${SIGNOFF_ARGS:-} > "$verdict_log" 2>&1 &
-signoff_pid=$!
-
-step rev2_flow make rev2-gds
-
-step scan_sim make scan-sim-test SCAN_DB=$final_db
-step reset_sim make reset-sim reset-sim-test
-step clock_report make clock-report clock-report-test CLOCK_DB=$final_db CLOCK_SPEF=$final_spef
-step utilization make check-utilization check-utilization-test
-step chains make check-chains check-chains-test CHAIN_DB=$final_db
-step floorplan make check-floorplan check-floorplan-test
-step sram_hold make sram-hold sram-hold-test HOLD_DB=$final_db HOLD_SPEF=$final_spef
-step capture make check-capture check-capture-test CAPTURE_DB=$final_db
-step mutant_lockstep make mutant-lockstep mutant-lockstep-test
+wanted() {
+    [[ " $levels " == *" $1 "* ]]
+}
 
 verdict() {
     local name=$1 log=$2 pid=$3 start=$4
@@ -68,15 +47,57 @@ verdict() {
         failed="$failed signoff_$name"
     fi
 }
-verdict rnc_chip "$verdict_log" $signoff_pid $signoff_start
+
+# the derivative's layout is built beside release 1.0's; both flows are
+# pinned to eight threads
+if wanted rnc_chip_4lane; then
+    d4_flow_start=$SECONDS
+    make 4lane-gds > $d4/logs/flow.log 2>&1 &
+    d4_flow_pid=$!
+fi
+
+if wanted rnc_chip || wanted rnc_chip_rev2; then
+    step flow make gds
+    if [[ $failed == *flow* ]]; then
+        echo "no final layout of release 1.0"
+        levels=${levels/rnc_chip_rev2/}
+        levels=${levels/rnc_chip /}
+    fi
+fi
+
+# release 1.0: the sign-off command beside the own checks, which read the
+# same final database and GDS; the revision 2 layout is built meanwhile
+if wanted rnc_chip; then
+    verdict_log=$build/logs/signoff_run.log
+    signoff_start=$SECONDS
+    signoff run signoff/rnc_chip.toml -j "${SIGNOFF_JOBS:-7}" ${SIGNOFF_ARGS:-} > "$verdict_log" 2>&1 &
+    signoff_pid=$!
+fi
+
+if wanted rnc_chip_rev2; then
+    step rev2_flow make rev2-gds
+fi
+
+if wanted rnc_chip; then
+    step scan_sim make scan-sim-test SCAN_DB=$final_db
+    step reset_sim make reset-sim reset-sim-test
+    step clock_report make clock-report clock-report-test CLOCK_DB=$final_db CLOCK_SPEF=$final_spef
+    step utilization make check-utilization check-utilization-test
+    step chains make check-chains check-chains-test CHAIN_DB=$final_db
+    step floorplan make check-floorplan check-floorplan-test
+    step sram_hold make sram-hold sram-hold-test HOLD_DB=$final_db HOLD_SPEF=$final_spef
+    step capture make check-capture check-capture-test CAPTURE_DB=$final_db
+    step mutant_lockstep make mutant-lockstep mutant-lockstep-test
+    verdict rnc_chip "$verdict_log" $signoff_pid $signoff_start
+fi
 
 # revision 2: its own sign-off configuration, and the same own checks on
 # its database and on the patched RTL
 rev2_db=$rev2/6_final.odb
 rev2_spef=$rev2/6_final.spef
-if [[ $failed == *rev2_flow* ]]; then
+if wanted rnc_chip_rev2 && [[ $failed == *rev2_flow* ]]; then
     echo "no revision 2 layout"
-else
+elif wanted rnc_chip_rev2; then
     rev2_log=$rev2/logs/signoff_run.log
     rev2_start=$SECONDS
     signoff run signoff/rnc_chip_rev2.toml -j "${SIGNOFF_REV2_JOBS:-12}" ${SIGNOFF_ARGS:-} > "$rev2_log" 2>&1 &
@@ -98,9 +119,49 @@ else
     verdict rnc_chip_rev2 "$rev2_log" $rev2_pid $rev2_start
 fi
 
+# the derivative: its own configuration, and the own checks run by its
+# copy's Makefile on build/rnc_chip_4lane, whose paths count from the copy
+if wanted rnc_chip_4lane; then
+    wait $d4_flow_pid
+    d4_flow_status=$?
+    echo "4lane_flow $([ $d4_flow_status -eq 0 ] && echo pass || echo FAIL) $((SECONDS - d4_flow_start))" >> "$times"
+    tail -n 5 $d4/logs/flow.log
+    if [ $d4_flow_status -ne 0 ]; then
+        failed="$failed 4lane_flow"
+        echo "no layout of the derivative"
+    else
+        d4_log=$d4/logs/signoff_run.log
+        d4_start=$SECONDS
+        signoff run signoff/rnc_chip_4lane.toml -j "${SIGNOFF_4LANE_JOBS:-8}" ${SIGNOFF_4LANE_ARGS:-} > "$d4_log" 2>&1 &
+        d4_pid=$!
+
+        db=../6_final.odb
+        spef=../6_final.spef
+        step 4lane_scan_sim make 4lane-scan-sim-test SCAN_DB=$db
+        step 4lane_reset_sim make 4lane-reset-sim 4lane-reset-sim-test
+        step 4lane_clock_report make 4lane-clock-report 4lane-clock-report-test CLOCK_DB=$db CLOCK_SPEF=$spef
+        step 4lane_utilization make 4lane-check-utilization 4lane-check-utilization-test
+        step 4lane_chains make 4lane-check-chains 4lane-check-chains-test CHAIN_DB=$db
+        step 4lane_floorplan make 4lane-check-floorplan 4lane-check-floorplan-test
+        step 4lane_sram_hold make 4lane-sram-hold 4lane-sram-hold-test HOLD_DB=$db HOLD_SPEF=$spef
+        step 4lane_capture make 4lane-check-capture 4lane-check-capture-test CAPTURE_DB=$db
+        step 4lane_antenna make antenna-strict-test antenna-strict GDS=$d4/6_final.gds
+        step 4lane_mutant_lockstep make 4lane-mutant-lockstep MUTANTS_DIR=../mutants
+
+        verdict rnc_chip_4lane "$d4_log" $d4_pid $d4_start
+    fi
+fi
+
 # the hand-off views take the parasitics that sign-off extracted
-step views make views
-step rev2_views env BUILD_DIR=$rev2 make -o $rev2_db views BUILD=$rev2 SIGNOFF_PARASITICS=build/signoff/rnc_chip_rev2/parasitics
+if wanted rnc_chip; then
+    step views make views
+fi
+if wanted rnc_chip_rev2; then
+    step rev2_views env BUILD_DIR=$rev2 make -o $rev2_db views BUILD=$rev2 SIGNOFF_PARASITICS=build/signoff/rnc_chip_rev2/parasitics
+fi
+if wanted rnc_chip_4lane && [[ $failed != *4lane_flow* ]]; then
+    step 4lane_views make 4lane-views
+fi
 
 echo "stage times in $times"
 echo "failed steps:${failed:- none}"

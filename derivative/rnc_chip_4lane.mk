@@ -1,0 +1,37 @@
+# the four-lane derivative: the release sources with the revision 2 patch
+# and the derivative's own patch, in a copy that carries its own Makefile
+D4 := build/rnc_chip_4lane
+D4_SRC := $(D4)/src
+D4_STAMPS := $(D4)/stamps
+D4_COPY := rtl tb model flow scripts tests constraints design.json Makefile
+
+.PHONY: 4lane-src 4lane-cases 4lane-cases-check
+
+4lane-src: $(D4)/src.done
+
+$(D4_STAMPS)/src: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum eco/rev2.patch derivative/rnc_chip_4lane.patch $$(find $(D4_COPY) -type f | sort); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(D4)/src.done: $(D4_STAMPS)/src
+	rm -rf $(D4_SRC) $@
+	mkdir -p $(D4_SRC)
+	cp -r $(D4_COPY) $(D4_SRC)/
+	patch -p1 --no-backup-if-mismatch -s -d $(D4_SRC) < eco/rev2.patch
+	patch -p1 --no-backup-if-mismatch -s -d $(D4_SRC) < derivative/rnc_chip_4lane.patch
+	touch $@
+
+# the derivative's vectors come from its own model
+4lane-cases: $(D4)/src.done
+	python3 $(D4_SRC)/model/gen_cases.py --out tests/cases/4lane
+
+4lane-cases-check: $(D4)/src.done
+	@rm -rf $(D4)/cases
+	python3 $(D4_SRC)/model/gen_cases.py --out $(D4)/cases
+	@diff -r -x README.rst tests/cases/4lane $(D4)/cases || { echo "tests/cases/4lane is out of date, run make 4lane-cases"; exit 1; }
+
+# any target of the copy's Makefile, such as make 4lane-place or
+# make 4lane-check-floorplan, runs there on build/rnc_chip_4lane
+4lane-%: $(D4)/src.done
+	$(MAKE) -C $(D4_SRC) $*
