@@ -14,12 +14,16 @@ $(D4_STAMPS)/src: FORCE
 	@{ sha256sum eco/rev2.patch derivative/rnc_chip_4lane.patch $$(find $(D4_COPY) -type f | sort); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# the new copy takes the place of the old one by renames, and the old one
+# stays until the next copy, so that a flow running in it keeps its files
 $(D4)/src.done: $(D4_STAMPS)/src
-	rm -rf $(D4_SRC) $@
-	mkdir -p $(D4_SRC)
-	cp -r $(D4_COPY) $(D4_SRC)/
-	patch -p1 --no-backup-if-mismatch -s -d $(D4_SRC) < eco/rev2.patch
-	patch -p1 --no-backup-if-mismatch -s -d $(D4_SRC) < derivative/rnc_chip_4lane.patch
+	rm -rf $(D4)/src.next $(D4)/src.last $@
+	mkdir -p $(D4)/src.next
+	cp -r $(D4_COPY) $(D4)/src.next/
+	patch -p1 --no-backup-if-mismatch -s -d $(D4)/src.next < eco/rev2.patch
+	patch -p1 --no-backup-if-mismatch -s -d $(D4)/src.next < derivative/rnc_chip_4lane.patch
+	if [ -d $(D4_SRC) ]; then mv $(D4_SRC) $(D4)/src.last; fi
+	mv $(D4)/src.next $(D4_SRC)
 	touch $@
 
 # the derivative's vectors come from its own model

@@ -4,7 +4,7 @@ Design review
 The plan was read against the requirements by reviewers who had no part in
 it, in passes on ordinary operation, on limits and mode changes, and on the
 budgets. A second review of the plan added cases 1 to 4 of the table below
-as D1 to D4. Each row gives the failing case, its severity, the fix and the
+as P1 to P4. Each row gives the failing case, its severity, the fix and the
 test or run that covers it. The outcome of each covering run is in the
 section Results below.
 
@@ -72,22 +72,22 @@ section Results below.
      - medium
      - Every TDM input is sampled and ``tdm_dout`` launched on the rising edge of ``tdm_bclk``.
      - Sign-off port timing of ``tdm_dout`` in ``func`` at the slow corner.
-   * - D1
+   * - P1
      - Pad order computed from the floorplan gives a different lead order at 5 lanes than at 4, so the chip would not fit the inherited board.
      - high
      - The lead table of the interface document (Pins) is a fixed input of the pad ring for every lane count.
      - The floorplan check compares every placed pad with the lead table.
-   * - D2
+   * - P2
      - Saturating each reflection coefficient below 1 gives wrong least-squares errors, since only the product of a stage's two coefficients is bounded. After a clear, the input 1, 2, 4 needs a forward coefficient of 2.
      - high
      - Coefficients are Q5.27 and saturate only at the limits of that format. The stage multiplier is 32 by 24 bits.
      - Model test against a floating-point least-squares lattice with rising amplitude.
-   * - D3
+   * - P3
      - Words crossed without their slot number, so a soft reset after slot 2 left the references shifted by three slots in every later update.
      - high
      - Each word crosses with its slot number. After any core reset the core discards words until slot 0 and starts an update only when slots 0 to 5 of one frame are accepted.
      - Bench run ``resets``: soft reset just after the slot 2 word, then speaker words checked against the model.
-   * - D4
+   * - P4
      - Six state words without the conversion factor cannot give least-squares energies: after the input 1, 2 the first stage's backward energy was 0.04 instead of 0.2.
      - high
      - The a-priori lattice with error feedback, with the delayed conversion factor and the delayed quotient as state words (seven words, 504 of 512). The cycle budget is recomputed in the specification.
@@ -136,16 +136,16 @@ Results
    * - R11
      - Passed. On the routed chip ``tdm_dout`` leaves its rising-edge register 1.507 ns after the ``tdm_bclk`` pad edge and reaches the pin at 6.808 ns through the 10 pF pad, against a requirement of 247.98 ns: +241.17 ns of slack in ``func`` at the slow corner.
      - sign-off slack, ``func`` slow; runs: signoff_second
-   * - D1
+   * - P1
      - Passed: all 64 leads on their sides in the order of the lead table.
      - ``make check-floorplan``
-   * - D2
+   * - P2
      - Passed: the input 1, 2, 4 gives a forward coefficient of -1.99999847 (magnitude 2 in the sign convention of the specification) with no clamp, matching the floating-point least-squares lattice.
      - model checks
-   * - D3
+   * - P3
      - Passed: after a soft reset just after the slot 2 word the next update starts at slot 0 and its speaker words match.
      - chip bench ``resets``
-   * - D4
+   * - P4
      - Passed: after the input 1, 2 the first stage's backward energy is 0.2000008 of the input energy scale, against 0.1999995 from least squares.
      - model checks
 
@@ -226,3 +226,53 @@ documents, the sign-off configuration or the ECO scripts.
    * - E5, E6, E7
      - Documents fixed. The ``divergence`` run checks the speaker words at the pins against the bench model in every frame, the frame in which ``DIV`` rises as the model's bits up to some bit of slots 8 to 11 and zero after it (the E(360) to E(363) window itself is not checked), and the coefficients read back after a clear. The clear of E5 between frame accept and E(250), and the pending memory access of E6, are not driven by the bench.
      - bench ``divergence`` on RTL and both netlists
+
+Four-lane derivative review
+---------------------------
+
+The derivative's plan was read against the requirements and the released
+design before its RTL change, in a pass that worked the outline, pads,
+schedule, clock and release builds through at four lanes (D1 to D4). Before
+the derivative's first floorplan, a reviewer who had no part in that plan
+was given the requirements and the plan alone and reviewed its outline,
+floorplan, pads, clock and power (V1). The reviewer found no fault in the
+outline (the macros with their halos take 1,165,379 um2, and the cells at
+52% of the rest give the 433-row core), the pads (a pitch of 106.03 um for 16
+pads of 80 um a side), the clock (about 1,955 um from the pad to the centre
+of the lane array, with the RC of that wire near 0.05 ns, so the trunk
+buffers set its 1.3 ns) or the power grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - I/O fillers at the six NC leads would leave 58 pads, break the top module and the pad script, and move lead 14 about 210 um off its slot.
+     - medium
+     - The NC leads keep their analog pad cells, and their share of the power figure is given apart from the core's.
+     - The pad table check and LVS on the derivative, and the power figure in the integration notes.
+   * - D2
+     - The release floorplan stops a netlist that needs more than its frozen 1,508.22 um core, its tile height is the full-height formula, and its scripts are hashed into the release stamps, so a derivative built by editing them would change releases 1.0 and 1.1.
+     - medium
+     - The derivative's lane count, ``ID``, build folder, frozen outline and lane tile rule come from its own patch, applied to a copy of the sources. No file that the releases read is changed.
+     - ``make signoff`` rebuilds releases 1.0 and 1.1 beside the derivative, and their sign-off runs pass with the record check.
+   * - D3
+     - The plan's update figure was wrong, and at four lanes an update that sets ``DIV`` cuts the speaker words at the start of slot 10, not in slot 11.
+     - low
+     - The specification's Frame schedule gives 7,265 core cycles at four lanes, and the interface gives the schedule and the ``DIV`` outputs at both lane counts.
+     - Bench run ``workload`` at four lanes, and the ``divergence`` run checking slots 8 to 11 against the model.
+   * - D4
+     - The clock budget contradicted itself, and 0.45 ns of register spread with 0.2 ns of SRAM advance exceeds 0.6 ns of skew.
+     - low
+     - Insertion budgeted at 3.1 ns (trunk 1.3 ns), spread at 0.45 to 0.5 ns, SRAM advance at most 0.1 ns.
+     - ``make clock-report`` on the derivative's routed, extracted database in ``func``, ``shift`` and ``capture`` at both corners.
+   * - V1
+     - A lane holds about 107,900 um2 of cells with its scan and hold allowances, and the four lanes 431,500 um2 of 786,650 um2. Tiles over the full core height give bands of about 355 um, which start at 64 to 66% in columns as wide as the macros, while the west column starts near 38%. The bands are the fuller region, so a shorter tile only raises them further, and a core tall enough for 60% bands breaks the die goal.
+     - high
+     - Tiles keep the full core height, and each lane column is widened until its band and the control region start at the same utilization. The lane's size comes from one lane mapped alone, since flat synthesis names only the registers.
+     - The floorplan report (each band and the control region) and ``make check-floorplan`` on the placed design (bands, control region, lane grid).

@@ -6,11 +6,13 @@ Herblay-RNC, fully enough to verify the chip from. The arithmetic behind the
 speaker words is in the specification (Herblay-RNC specification, Number
 formats to Adaptation).
 
-Two revisions are described. Revision 1 is release 1.0. Revision 2 adds a
-divergence guard, which stops adaptation after four clamped updates in a row,
-and a new ``ID`` value. What revision 2 changes is marked as such under
-Registers, Outputs, Requests that meet and Resets, and everything else holds
-for both revisions.
+Two revisions and a derivative are described. Revision 1 is release 1.0.
+Revision 2 adds a divergence guard, which stops adaptation after four clamped
+updates in a row, and a new ``ID`` value. What revision 2 changes is marked
+as such under Registers, Outputs, Requests that meet and Resets, and
+everything else holds for both revisions. The four-lane derivative
+``rnc_chip_4lane`` behaves as revision 2 except for its ``ID`` value and the
+length of an update (see Four-lane derivative).
 
 Pins
 ----
@@ -416,18 +418,22 @@ Revision 2 registers
      - name
      - revision 1
      - revision 2
+     - four-lane derivative
    * - 0x00
      - ``ID``
      - 0x524E4301
      - 0x524E4302
+     - 0x524E4402
    * - 0x02
      - ``STATUS``
      - [7] reads 0
      - [7] ``DIV`` adaptation stopped, sticky and cleared by writing 1 like bits 0 to 6
+     - as revision 2
    * - 0x03
      - ``IRQEN``
      - [7] reads 0, writes ignored
      - [7] enables ``DIV`` onto ``irq``, read/write, reset 0
+     - as revision 2
 
 An update is clamped when at least one of its four speaker words was
 clamped, that is when the event that sets ``STATUS.SAT`` occurred during the
@@ -516,20 +522,49 @@ of an update that starts while ``DIV`` is set go out as zero unless ``DIV``
 is cleared before they are sent, and a clear before E(250) lets all four go
 out as computed.
 
-An update that adapts ends during slot 11 of its own frame, and one that
-does not adapt ends before slot 8 (Herblay-RNC specification, Frame
-schedule). In the frame whose update sets ``DIV``, all four words are zero
-when that update did not adapt. When it adapted, slots 8 to 10 go out as
-computed, and slot 11 goes out as computed up to a bit and as zero after it.
-At ``N_LANES`` = 3 the update ends about 9,410 ``clk`` cycles after E(191),
-between E(358) and E(359), so the bits that the hub samples up to E(360) are
-as computed and those from E(363) on are zero. The two bits between depend
-on the phase of ``clk`` against ``tdm_bclk``.
+An update that does not adapt ends before slot 8 at every lane count, so in
+the frame whose update sets ``DIV`` all four words are zero when that update
+did not adapt. An update that adapts ends during slot 11 of its own frame at
+three lanes and during slot 10 at four (Herblay-RNC specification, Frame
+schedule at four lanes). When an adapting update sets ``DIV`` and ends
+between E(a) and E(a + 1), the speaker bits that the hub samples up to
+E(a + 2) are as computed and those from E(a + 5) on are zero. The two bits
+between depend on the phase of ``clk`` against ``tdm_bclk``.
+
+.. list-table:: Frame whose adapting update sets ``DIV``
+   :header-rows: 1
+
+   * -
+     - release 1.1, ``N_LANES`` = 3
+     - four-lane derivative, ``N_LANES`` = 4
+   * - update end after E(191) at the pins
+     - 9,408 ``clk`` cycles (chip bench, ``workload`` run)
+     - about 7,272 ``clk`` cycles (plan)
+   * - update ends between
+     - E(358) and E(359)
+     - E(320) and E(321)
+   * - slot 8 (speaker 0), slot 9 (speaker 1)
+     - as computed
+     - as computed
+   * - slot 10 (speaker 2)
+     - as computed
+     - bits 23 to 21 as computed (E(320) to E(322)), bits 20 and 19 as computed or zero, bits 18 to 0 zero (from E(325))
+   * - slot 11 (speaker 3)
+     - bits 23 to 15 as computed (E(352) to E(360)), bits 14 and 13 as computed or zero, bits 12 to 0 zero (from E(363))
+     - zero
+   * - counted over the 96 speaker bits in sending order: bits as computed, first bit of the zero tail
+     - 81, 83
+     - 51, 53
+
+At four lanes the last row is the pair that the test vectors of the
+derivative give for such a frame. For the other frames they give 96 and 96
+when a frame is sent whole and 0 and 0 when its update starts with ``DIV``
+set.
 
 Requests that meet
 ------------------
 
-This table holds for revisions 1 and 2.
+This table holds for revisions 1 and 2 and for the four-lane derivative.
 
 .. list-table::
    :header-rows: 1
@@ -569,9 +604,9 @@ This table holds for revisions 1 and 2.
    * - write to ``CTRL.SRST`` together with other ``CTRL`` bits
      - the soft reset wins, ``CTRL`` returns to its reset value
 
-Revision 2 adds the cases of the divergence guard. The end of an update is
-the cycle of its ``UPD`` event, and the count is the hidden count of clamped
-updates in a row.
+Revision 2 adds the cases of the divergence guard, and they hold for the
+four-lane derivative too. The end of an update is the cycle of its ``UPD``
+event, and the count is the hidden count of clamped updates in a row.
 
 .. list-table:: Revision 2 only
    :header-rows: 1
@@ -625,6 +660,40 @@ Resets
 The first transaction after ``rst_n`` rises is framed from its first bit,
 whatever the speed of ``spi_sck``.
 
-In revision 2 both core resets (``rst_n`` and ``CTRL.SRST``) also clear
-``STATUS.DIV`` and the count of clamped updates, and ``IRQEN[7]`` resets to
-0. The minimum lengths are those of revision 1.
+In revision 2 and the four-lane derivative both core resets (``rst_n`` and
+``CTRL.SRST``) also clear ``STATUS.DIV`` and the count of clamped updates,
+and ``IRQEN[7]`` resets to 0. The minimum lengths are those of revision 1.
+
+Four-lane derivative
+--------------------
+
+``rnc_chip_4lane`` has the pins, TDM slots, SPI transactions, registers,
+memory spaces, outputs and resets of revision 2, and the requests that meet
+have the same outcomes. ``ID`` reads 0x524E4402 (Revision 2 registers).
+Memory space 1 maps index ``72 s + k`` to lane ``k mod 4`` at
+``320 + 4 (k div 4) + s``. For the same setup and frames the speaker words,
+sticky ``STATUS`` bits, coefficients and lattice state are those of release
+1.1.
+
+Each lane owns 18 backward errors in place of 24, so an adapting update is
+shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - release 1.1
+     - four-lane derivative
+   * - ``UCYCLES`` after an adapting update
+     - 9,401
+     - 7,265
+   * - slot in which an adapting update ends
+     - 11
+     - 10
+   * - speaker words of a frame whose adapting update sets ``DIV``
+     - cut in slot 11
+     - cut at the start of slot 10, slot 11 zero
+
+The cut is given bit by bit in Revision 2 outputs. ``UCYCLES`` is the
+measured value of the core unit bench at each lane count (Herblay-RNC
+specification, Frame schedule).

@@ -18,7 +18,10 @@ test modes and the floorplan.
 
 Revision 1 is release 1.0. Revision 2 is a functional change to it that adds
 a divergence guard and a new chip identifier. Its structure is given in the
-section Revision 2, and everything else holds for both revisions.
+section Revision 2. The four-lane derivative ``rnc_chip_4lane`` is revision 2
+at ``N_LANES`` = 4 with its own identifier and outline, given in the section
+Four-lane derivative. Everything else holds for both revisions and for the
+derivative.
 
 Units
 -----
@@ -401,6 +404,135 @@ starts with ``div`` set skips the adapt phase exactly as one with
 
 ``div`` joins the terms of the registered ``irq`` (through ``irq_enable[7]``),
 ``mute`` and ``fault`` outputs of ``csr``, and ``ID`` reads 0x524E4302.
+
+Four-lane derivative
+--------------------
+
+``rnc_chip_4lane`` is the revision 2 function at ``N_LANES`` = 4, with nine
+macros (four history, four coefficient and the two-port lattice macro), ``ID``
+0x524E4402 and an outline of its own. The top and core modules, clocks,
+modes, ports, pad order, register map, memory spaces and TDM slots are those
+of revision 2. Releases 1.0 and 1.1 keep their sources, scripts and figures.
+
+Figures marked as plan below are budgets or estimates that no run of the
+derivative has measured yet.
+
+Sources
+~~~~~~~
+
+The derivative is built from a copy of the sources in
+``build/rnc_chip_4lane/src``, which make writes from the release sources and
+then applies the revision 2 patch and the derivative's patch
+(``make 4lane-src``). The derivative's patch sets the default of ``N_LANES``
+in ``rnc_core`` to 4 and ``ID`` to 0x524E4402, freezes the new outline, sets
+the lane column rule, the placement density and the build folder, and carries the derivative's model and
+vector generator. The testbench sets no parameter, so the RTL default is the
+chip's lane count. No file that releases 1.0 and 1.1 read is changed.
+
+At four lanes every lane owns 18 backward errors. Its history macro uses 360
+words and its coefficient macro 392 (320 taps and 72 speaker coefficients).
+
+The speaker words, clamps, ``DIV``, coefficients and lattice state do not
+depend on the lane count. The derivative's vector generator runs every case
+at ``N_LANES`` 3, 4 and 5 and stops if any of them differ, and the results in
+``tests/cases/4lane`` equal those of the revision 2 vectors. Only the time at
+which an update ends depends on the lane count, and with it the bit at which
+``DIV`` cuts the speaker words (``<case>_cut_expect.hex``, written from the
+four-lane run).
+
+Frame schedule at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane 0 owns the most errors, ``E(0) = ceil(72 / N_LANES)``, and sets the
+length of the output and adapt phases. In the Frame schedule table, the adapt
+phase takes 88 cycles for each of its errors and speakers plus 14 (the 80 tap
+products with the gradient steps and coefficient updates in their gaps), and
+the output phase with the cycles around the phases takes 4 cycles for each
+error plus 17. With the 826 cycles of the lattice phase, an adapting update
+takes ``857 + 356 E(0)`` cycles. This gives the measured totals, 9,401 at
+three lanes (``E(0)`` = 24) and 7,265 at four (``E(0)`` = 18). The core unit
+bench run on the derivative's own sources gave 7,265 as well (826, 87 and
+6,350 cycles by phase).
+
+At the pins the chip bench measured 9,408 cycles from E(191) to the end of
+the update at three lanes (``workload`` run of the release 1.0 sign-off), 7
+more than ``UCYCLES``. At four lanes the update therefore ends about 7,272
+cycles after E(191) (plan). One bit time is 28,800 / 512 = 56.25 cycles, so
+the update ends 129.3 bit times after E(191), between E(320) and E(321) in
+slot 10. At three lanes it ends 167.3 bit times after E(191), between E(358)
+and E(359) in slot 11. An adapting update that sets ``DIV`` thus cuts the
+speaker words at the start of slot 10 and not in slot 11 (Herblay-RNC
+interface, Revision 2 outputs). The speaker words are held 918 cycles after
+the update starts, about 927 cycles after E(191) at the pins (plan, 950
+measured at three lanes).
+
+Memory BIST
+~~~~~~~~~~~
+
+``mbist`` runs March C- on the nine macros in parallel through their BIST
+ports, as given in Memory BIST. The controller's sequence depends on the word
+count only, so ``bist_done`` rises at the 5,129th rising edge of ``clk``
+after ``rst_n`` rises, as at three lanes (plan).
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script sized the core from the derivative's first synthesis
+(``make 4lane-synth``: 48,220 logic cells, 677,909 um2, 6,274 flops) by the
+rule of Floorplan, and the outline was then frozen. The core is 1,636.80 by
+1,636.74 um (433 rows) and the die 2,362.56 um a side, which gives 5.58 mm2
+against the die area goal of 5,720,000 um2 in the derivative's sign-off
+limits. As in
+release 1.0, a netlist that needs a larger core stops the floorplan.
+
+The lane tiles form a 2 x 2 grid in the east of the core, placed from the
+northeast corner, so the grid leaves no southwest slot. Each tile is that of
+release 1.0 (facing macros, pin edges, halos, capture registers at the pins)
+and spans half the core height, so the read paths keep their budget. The
+control region is the west column, 443 um wide, with the rotated two-port
+macro at its north end and the lattice engine beside its pins. ``tdm_port``,
+``spi_target``, ``csr``, ``sequencer``, the reset and clock entry and
+``mbist`` are placed in the southwest, near their pads.
+
+A lane holds more cells than the control logic has for its share of the core
+(design review V1), so a shorter tile would only fill the bands further. The
+lane columns are widened instead, until the bands and the control region
+start at the same utilization. The width comes from one lane mapped alone by
+the synthesis script (``flow/lane_area.tcl``: 91,881 um2 of logic and 716
+flops), with the scan and hold allowances, because flat synthesis names only
+the registers. For a band of height ``H`` in a free core of area ``F`` with
+``n`` lanes of cell area ``A`` and control cells of area ``C``, the column is
+``A F / (H (C + n A))`` wide, and no narrower than a macro with its halo. The
+extra width lies west of each column's macros, along the whole tile.
+
+.. list-table:: Start utilization, floorplan report of the frozen outline (``make 4lane-floorplan``)
+   :header-rows: 1
+
+   * - region
+     - size
+     - utilization
+   * - each lane band
+     - 586.6 x 344.3 um
+     - 52.5%
+   * - control region
+     - 705,780 um2
+     - 51.3%
+   * - core left by macros and halos
+     - 1,513,540 um2
+     - 51.9%
+
+Clock plan
+~~~~~~~~~~
+
+``clk`` enters at the southwest pad as in release 1.0, and its trunk runs to
+the centre of the lane array, about 140 um longer than at three lanes with
+arms about 110 um longer. The insertion delay is budgeted at 3.1 ns against
+the 3.5 ns limit: 0.4 ns for the pad, 1.3 ns for the trunk and 1.4 ns for the
+leaf tree (plan). In the fourth whole sign-off, ``make clock-report`` on
+release 1.0 measured 0.449 ns of skew in ``shift`` at the slow corner and an
+SRAM clock advance of at most 0.008 ns. The register spread is therefore
+budgeted at 0.45 to 0.5 ns, and the SRAM clock pins are clocked at most
+0.1 ns ahead of their lane flops, so that skew stays within 0.6 ns (plan).
 
 Internal interfaces
 -------------------
