@@ -5,7 +5,7 @@ D4_SRC := $(D4)/src
 D4_STAMPS := $(D4)/stamps
 D4_COPY := rtl tb model flow scripts tests constraints design.json Makefile
 
-.PHONY: 4lane-src 4lane-cases 4lane-cases-check
+.PHONY: 4lane-src 4lane-cases 4lane-cases-check 4lane-pad-table-check
 
 4lane-src: $(D4)/src.done
 
@@ -14,15 +14,15 @@ $(D4_STAMPS)/src: FORCE
 	@{ sha256sum eco/rev2.patch derivative/rnc_chip_4lane.patch $$(find $(D4_COPY) -type f | sort); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# the new copy takes the place of the old one by renames, and the old one
-# stays until the next copy, so that a flow running in it keeps its files
+# the new copy takes the place of the old one by renames, and old copies
+# are kept in src.old, so that a flow running in one keeps its files
 $(D4)/src.done: $(D4_STAMPS)/src
-	rm -rf $(D4)/src.next $(D4)/src.last $@
-	mkdir -p $(D4)/src.next
+	rm -rf $(D4)/src.next $@
+	mkdir -p $(D4)/src.next $(D4)/src.old
 	cp -r $(D4_COPY) $(D4)/src.next/
 	patch -p1 --no-backup-if-mismatch -s -d $(D4)/src.next < eco/rev2.patch
 	patch -p1 --no-backup-if-mismatch -s -d $(D4)/src.next < derivative/rnc_chip_4lane.patch
-	if [ -d $(D4_SRC) ]; then mv $(D4_SRC) $(D4)/src.last; fi
+	if [ -d $(D4_SRC) ]; then mv $(D4_SRC) $(D4)/src.old/$$(date +%s%N); fi
 	mv $(D4)/src.next $(D4_SRC)
 	touch $@
 
@@ -34,6 +34,12 @@ $(D4)/src.done: $(D4_STAMPS)/src
 	@rm -rf $(D4)/cases
 	python3 $(D4_SRC)/model/gen_cases.py --out $(D4)/cases
 	@diff -r -x README.rst tests/cases/4lane $(D4)/cases || { echo "tests/cases/4lane is out of date, run make 4lane-cases"; exit 1; }
+
+# the derivative keeps the lead table, so its pad list, generated from its
+# own top module, pad ring and mode constraints, must equal the release's
+4lane-pad-table-check: $(D4)/src.done
+	tclsh $(D4_SRC)/scripts/pad_table.tcl $(D4)/pad_list.rst
+	@diff -u doc/pad_list.rst $(D4)/pad_list.rst || { echo "the derivative's pad list differs from doc/pad_list.rst"; exit 1; }
 
 # any target of the copy's Makefile, such as make 4lane-place or
 # make 4lane-check-floorplan, runs there on build/rnc_chip_4lane
