@@ -15,14 +15,15 @@ $(D4_STAMPS)/src: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # the new copy takes the place of the old one by renames, and old copies
-# are kept in src.old, so that a flow running in one keeps its files
+# are kept beside it, so that a flow running in one keeps its files and its
+# build folder one level up
 $(D4)/src.done: $(D4_STAMPS)/src
 	rm -rf $(D4)/src.next $@
-	mkdir -p $(D4)/src.next $(D4)/src.old
+	mkdir -p $(D4)/src.next
 	cp -r $(D4_COPY) $(D4)/src.next/
 	patch -p1 --no-backup-if-mismatch -s -d $(D4)/src.next < eco/rev2.patch
 	patch -p1 --no-backup-if-mismatch -s -d $(D4)/src.next < derivative/rnc_chip_4lane.patch
-	if [ -d $(D4_SRC) ]; then mv $(D4_SRC) $(D4)/src.old/$$(date +%s%N); fi
+	if [ -d $(D4_SRC) ]; then mv $(D4_SRC) $(D4)/src.$$(date +%s%N); fi
 	mv $(D4)/src.next $(D4_SRC)
 	touch $@
 
