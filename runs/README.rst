@@ -161,3 +161,48 @@ reach that check.
      - 0
      - 0
      - 780,842 / 781,551
+   * - derivative: first synthesis and outline at four lanes (4lane_outline.rst)
+     - 0e8dbad
+     - synthesis, floorplan report
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 677,909 logic (48,220 cells)
+   * - derivative: placement at density 0.60, band 3 at 60.3% (4lane_place.rst)
+     - 0e8dbad with the column rule
+     - placement, global route estimate
+     - +2.191
+     - 0
+     - -
+     - 0
+     - -
+     - -
+   * - derivative: placement at density 0.58 (4lane_place.rst)
+     - 4281fd6
+     - placement, global route estimate
+     - met
+     - 0
+     - -
+     - 0
+     - -
+     - -
+   * - derivative: first clock tree, insertion 3.70 ns, stopped (4lane_cts.rst)
+     - 4281fd6
+     - clock tree, repair at slow and fast
+     - met
+     - 0
+     - +0.026
+     - -
+     - -
+     - -
+   * - derivative: clock tree trials A to H, G taken: insertion 3.17 ns (4lane_cts.rst)
+     - 11c0524
+     - clock tree, repair at slow and fast
+     - met
+     - 0
+     - +0.026
+     - -
+     - -
+     - -

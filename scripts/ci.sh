@@ -59,6 +59,7 @@ step pad_table make pad-table-check
 step rev2_src make rev2-src
 step 4lane_src make 4lane-src
 step 4lane_cases make 4lane-cases-check
+step 4lane_pad_table make 4lane-pad-table-check
 
 # release layout
 {
@@ -94,7 +95,7 @@ wait
 
 # summary
 steps=(lock model pad_table function rev2_src rev2_model rev2_cases rev2_function
-    4lane_src 4lane_model 4lane_cases 4lane_function
+    4lane_src 4lane_model 4lane_cases 4lane_pad_table 4lane_function
     place early floorplan floorplan_fault reset_sim reset_sim_fault scan_sim rev2_reset_sim
     4lane_place 4lane_early 4lane_floorplan)
 for result in build/ci/*.result; do
