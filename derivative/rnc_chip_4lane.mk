@@ -5,7 +5,7 @@ D4_SRC := $(D4)/src
 D4_STAMPS := $(D4)/stamps
 D4_COPY := rtl tb model flow scripts tests constraints design.json Makefile
 
-.PHONY: 4lane-src 4lane-cases 4lane-cases-check 4lane-pad-table-check
+.PHONY: 4lane-src 4lane-cases 4lane-cases-check 4lane-pad-table-check 4lane-picture
 
 4lane-src: $(D4)/src.done
 
@@ -41,6 +41,11 @@ $(D4)/src.done: $(D4_STAMPS)/src
 4lane-pad-table-check: $(D4)/src.done
 	tclsh $(D4_SRC)/scripts/pad_table.tcl $(D4)/pad_list.rst
 	@diff -u doc/pad_list.rst $(D4)/pad_list.rst || { echo "the derivative's pad list differs from doc/pad_list.rst"; exit 1; }
+
+# the layout picture of the derivative, its lane bands over the widened
+# columns
+4lane-picture: $(D4)/src.done $(D4)/6_final.odb
+	klayout -zz -r $(D4_SRC)/scripts/chip_picture.py -rd def=$(D4)/6_final.def -rd png=runs/4lane_chip.png
 
 # any target of the copy's Makefile, such as make 4lane-place or
 # make 4lane-check-floorplan, runs there on build/rnc_chip_4lane

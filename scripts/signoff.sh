@@ -146,7 +146,7 @@ if wanted rnc_chip_4lane; then
         step 4lane_sram_hold make 4lane-sram-hold 4lane-sram-hold-test HOLD_DB=$db HOLD_SPEF=$spef
         step 4lane_capture make 4lane-check-capture 4lane-check-capture-test CAPTURE_DB=$db
         step 4lane_antenna make antenna-strict-test antenna-strict GDS=$d4/6_final.gds
-        step 4lane_mutant_lockstep make 4lane-mutant-lockstep MUTANTS_DIR=../mutants
+        step 4lane_mutant_lockstep make 4lane-mutant-lockstep 4lane-mutant-lockstep-test MUTANTS_DIR=../mutants
 
         verdict rnc_chip_4lane "$d4_log" $d4_pid $d4_start
     fi
