@@ -539,7 +539,7 @@ between depend on the phase of ``clk`` against ``tdm_bclk``.
      - four-lane derivative, ``N_LANES`` = 4
    * - update end after E(191) at the pins
      - 9,408 ``clk`` cycles (chip bench, ``workload`` run)
-     - about 7,272 ``clk`` cycles (plan)
+     - 7,272 ``clk`` cycles (chip bench, ``workload`` run)
    * - update ends between
      - E(358) and E(359)
      - E(320) and E(321)

@@ -414,9 +414,6 @@ macros (four history, four coefficient and the two-port lattice macro), ``ID``
 modes, ports, pad order, register map, memory spaces and TDM slots are those
 of revision 2. Releases 1.0 and 1.1 keep their sources, scripts and figures.
 
-Figures marked as plan below are budgets or estimates that no run of the
-derivative has measured yet.
-
 Sources
 ~~~~~~~
 
@@ -456,15 +453,16 @@ bench run on the derivative's own sources gave 7,265 as well (826, 87 and
 
 At the pins the chip bench measured 9,408 cycles from E(191) to the end of
 the update at three lanes (``workload`` run of the release 1.0 sign-off), 7
-more than ``UCYCLES``. At four lanes the update therefore ends about 7,272
-cycles after E(191) (plan). One bit time is 28,800 / 512 = 56.25 cycles, so
+more than ``UCYCLES``. At four lanes the update ends 7,272 cycles after
+E(191), as the chip bench measured in the ``workload`` run of the
+derivative's sign-off. One bit time is 28,800 / 512 = 56.25 cycles, so
 the update ends 129.3 bit times after E(191), between E(320) and E(321) in
 slot 10. At three lanes it ends 167.3 bit times after E(191), between E(358)
 and E(359) in slot 11. An adapting update that sets ``DIV`` thus cuts the
 speaker words at the start of slot 10 and not in slot 11 (Herblay-RNC
 interface, Revision 2 outputs). The speaker words are held 918 cycles after
-the update starts, about 927 cycles after E(191) at the pins (plan, 950
-measured at three lanes).
+the update starts, 927 cycles after E(191) at the pins in the same run (950
+at three lanes).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -472,7 +470,8 @@ Memory BIST
 ``mbist`` runs March C- on the nine macros in parallel through their BIST
 ports, as given in Memory BIST. The controller's sequence depends on the word
 count only, so ``bist_done`` rises at the 5,129th rising edge of ``clk``
-after ``rst_n`` rises, as at three lanes (plan).
+after ``rst_n`` rises, as at three lanes. The ``bist`` run of the
+derivative's sign-off measured 5,129 cycles.
 
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -524,15 +523,21 @@ extra width lies west of each column's macros, along the whole tile.
 Clock plan
 ~~~~~~~~~~
 
-``clk`` enters at the southwest pad as in release 1.0, and its trunk runs to
-the centre of the lane array, about 140 um longer than at three lanes with
-arms about 110 um longer. The insertion delay is budgeted at 3.1 ns against
-the 3.5 ns limit: 0.4 ns for the pad, 1.3 ns for the trunk and 1.4 ns for the
-leaf tree (plan). In the fourth whole sign-off, ``make clock-report`` on
+``clk`` enters at the southwest pad as in release 1.0. A spine of
+repeaters brings it to the core centre and an H-tree to a tap in each of
+16 tiles, as in release 1.0, so the trunk grows with the larger core. The
+insertion delay is budgeted at 3.1 ns against the 3.5 ns limit: 0.4 ns for
+the pad, 1.3 ns for the trunk and 1.4 ns for the tree below the taps. A
+small group of a clock gate's registers joins the group of its gate in a
+neighbouring tile only, and keeps a copy of its gate otherwise, since one
+register pulled across the core set the insertion delay of the whole clock
+in the first tree (run record Four-lane derivative: clock tree). In the fourth whole sign-off, ``make clock-report`` on
 release 1.0 measured 0.449 ns of skew in ``shift`` at the slow corner and an
 SRAM clock advance of at most 0.008 ns. The register spread is therefore
 budgeted at 0.45 to 0.5 ns, and the SRAM clock pins are clocked at most
-0.1 ns ahead of their lane flops, so that skew stays within 0.6 ns (plan).
+0.1 ns ahead of their lane flops, so that skew stays within 0.6 ns. The
+measured figures are in the integration notes (Herblay-RNC integration
+notes, Four-lane derivative).
 
 Internal interfaces
 -------------------

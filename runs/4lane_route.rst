@@ -62,7 +62,7 @@ pass keeps its own squares apart, but not those of another pass. The
 derivative's fill now drops, once a layer is filled, every pocket square
 that lies closer than the fill spacing to another square of the layer.
 
-.. list-table:: ECO round 1 again, with the far clock sinks (commit @@ECOCOMMIT@@)
+.. list-table:: ECO round 1 again, with the far clock sinks (commit ce0c44e)
    :header-rows: 1
 
    * - figure
