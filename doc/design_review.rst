@@ -276,3 +276,26 @@ buffers set its 1.3 ns) or the power grid.
      - high
      - Tiles keep the full core height, and each lane column is widened until its band and the control region start at the same utilization. The lane's size comes from one lane mapped alone, since flat synthesis names only the registers.
      - The floorplan report (each band and the control region) and ``make check-floorplan`` on the placed design (bands, control region, lane grid).
+
+.. list-table:: Four-lane derivative results
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - id
+     - outcome
+     - run
+   * - D1
+     - Passed. The six NC leads keep their analog pad cells, the derivative's pad list equals the release's, all 64 leads stand on their sides in the lead table's order, and LVS passes (23 of 23). The NC pads' 49.4 mW are given apart from the core's 24.3 mW.
+     - ``make 4lane-pad-table-check`` in CI; ``make 4lane-check-floorplan``; sign-off lvs and power, run record Four-lane derivative: sign-off
+   * - D2
+     - Passed. The derivative is built in its own copy, and ``make signoff`` rebuilt releases 1.0 and 1.1 from their unchanged stages: ``SIGNOFF PASS rnc_chip: 30 passed`` and ``SIGNOFF PASS rnc_chip_rev2: 31 passed``, the record check among them.
+     - run record Seventh whole sign-off
+   * - D3
+     - Passed. The ``workload`` run measures 7,272 update cycles at four lanes, and the ``divergence`` run checks slots 8 to 11 against the four-lane vectors, with the cut at the start of slot 10.
+     - sign-off bench, derivative
+   * - D4
+     - Passed. On the routed, extracted database ``clk`` reaches every flop and SRAM clock pin in at most 3.303 ns with 0.527 ns of skew at the slow corner in ``func``, ``shift`` and ``capture`` (1.551 ns and 0.366 ns at the fast corner), and the SRAM clock advance is -0.009 to +0.031 ns against 0.1 ns.
+     - ``make 4lane-clock-report`` in ``make signoff``
+   * - V1
+     - Passed. The floorplan starts every band at 52.5% and the control region at 51.3%. Placed, the bands are at 54.7% to 57.7% and the control region at 54.3%, and global route shows no overflow.
+     - run records Four-lane derivative: first synthesis and outline, and placement; ``make 4lane-check-floorplan`` in CI

@@ -206,3 +206,30 @@ reach that check.
      - -
      - -
      - -
+   * - derivative: routing and one ECO round, then first sign-off: clocks and drc failed (4lane_route.rst)
+     - 11c0524, 1762d53
+     - sealed, filled GDS; SIGNOFF FAIL, 27 passed
+     - +0.537
+     - 0
+     - +0.031 fast
+     - 0
+     - 2 (M3Fil.b)
+     - 892,598
+   * - seventh whole sign-off: releases 1.0 and 1.1 and the derivative, ``make signoff`` in three runs (signoff_seventh.rst)
+     - 0e8dbad, 85072a6, ce0c44e
+     - sealed, filled GDS of each; SIGNOFF PASS, 30, 31 and 30 passed
+     - +0.624 / +0.624 / +0.662
+     - 0
+     - +0.057 / +0.057 / +0.041 fast
+     - 0
+     - 0 / 0 / 0
+     - 780,842 / 781,551 / 892,872
+   * - release 2.0 (the derivative): ``signoff --release`` (release_2_0.rst)
+     - ce0c44e
+     - release bars; SIGNOFF PASS, 30 passed
+     - +0.662
+     - 0
+     - +0.041 fast
+     - 0
+     - 0
+     - 892,872

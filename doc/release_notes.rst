@@ -1,0 +1,141 @@
+Release notes
+=============
+
+Herblay-RNC is released as a flat chip in IHP SG13G2. Release 1.0 has three
+lanes and seven macros. Release 1.1 is revision 2, made as an ECO on the
+release 1.0 layout. Release 2.0 is the four-lane derivative with nine macros
+on an outline of its own. Each release is judged by its own sign-off
+configuration, and ``make signoff`` rebuilds and judges all three.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 128bd61. ``signoff run signoff/rnc_chip.toml
+--release`` on a clean checkout of it, after ``make signoff`` had built and
+judged the chip at a916983 (128bd61 adds only that run's record), gave
+``SIGNOFF PASS rnc_chip: 30 passed`` with the release bars (run record
+Release 1.0).
+
+Release notes:
+
+- Herblay-RNC, the four-speaker road-noise cancellation processor, as one
+  flat, sealed and filled die in IHP SG13G2, 2,234.4 um square, with 64
+  pads, three lanes and seven 512x32 SRAM macros, at 115.2 MHz.
+- Every target in the project overview's targets table (Herblay-RNC,
+  Targets) is met, and every sign-off check and own check passes.
+- Open: the 'tool:' row for the 35 BIST flops that sign-off's timer leaves
+  unclocked in ``capture`` and ``shift`` (timed by ``make clock-report``),
+  the stricter antenna deck not run on this GDS, and the NC analog pads'
+  placeholder share of the power figure (49.4 mW).
+- Views, built by ``make views`` and read back: the sealed, filled GDS, the
+  LEF abstract, Liberty models of ``func`` and ``bist`` at the slow,
+  typical and fast corners, the netlist with and without supply pins, SPEF
+  at each corner and the SDC of each mode (doc/integration.rst).
+
+Revision 2
+----------
+
+Revision 2 is made on the routed release 1.0 database and leaves the
+release's RTL, flow scripts and constraints as they are, so ``make`` still
+builds release 1.0 and signoff/rnc_chip.toml still judges it. eco/rev2.patch
+holds the RTL, testbench and model changes, which ``make rev2-src`` applies
+to a copy in ``build/rnc_chip_rev2/src``. The patched RTL, synthesized by
+the release's script, is the reference netlist. The patch logic
+(eco/rev2_patch.v) is inserted at the register boundary by
+eco/rev2_eco.tcl: five scan flops and 47 gates placed beside ``csr`` with
+every start cell locked, clocked from leaves of the existing tree, stitched
+into scan chain 1, and routed on the 90 nets whose connections changed. Its
+extraction showed no miss, so no repair round ran (runs/eco_rev2.rst).
+
+.. list-table:: Goals of the ECO (signoff/rnc_chip_rev2.toml)
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - measured
+   * - cells added
+     - 52
+     - 52
+   * - cells moved, resized, removed
+     - 0
+     - 0, 0, 0
+   * - nets routed again
+     - 140
+     - 127
+
+Release 1.1
+-----------
+
+Release 1.1 is revision 2, at commit f7925a4. ``signoff run
+signoff/rnc_chip_rev2.toml --release`` on a clean clone of it, on the
+database that the fifth whole sign-off built (f7925a4 adds only that run's
+record and documents), gave ``SIGNOFF PASS rnc_chip_rev2: 31 passed`` with
+the release bars (run record Release 1.1). Release 1.0 stays buildable and
+signed off at the same commit.
+
+Release notes:
+
+- ``STATUS[7]`` ``DIV``: set at the end of the fourth clamped update in a
+  row, sticky and cleared by writing 1; while it is set, updates run
+  without adaptation, and ``fault`` and ``mute`` are high. ``IRQEN[7]``
+  enables it onto ``irq``. ``ID`` reads 0x524E4302 (Herblay-RNC
+  interface, Revision 2 registers and Requests that meet).
+- Made as an ECO on the routed release 1.0 layout: 52 cells added, no
+  cell of release 1.0 moved, resized or removed, 127 nets routed again,
+  pins, pad ring and outline unchanged. Scan chain 1 is 694 flops long.
+- Every target in the project overview's targets table is met on revision
+  2, and every sign-off check passes. The own checks pass on its database.
+- Open: as for release 1.0, the 'tool:' row for the BIST flops and latch
+  that sign-off's timer leaves unclocked in ``capture`` and ``shift``, and
+  the NC analog pads' placeholder share of the power figure; and the five
+  cases that meet in one cycle which the revision 2 bench did not reach at
+  the time. The bench now reaches them in its ``divergence`` run, and
+  release 1.1 passed sign-off again with it (run record Seventh whole
+  sign-off).
+- Views of revision 2, built by ``make views`` and read back: the same
+  seventeen as for release 1.0 (Herblay-RNC integration notes, Hand-off views).
+
+RTL freeze
+----------
+
+The RTL of release 1.0 is frozen at commit 9536511, the last change to
+rtl/, which every run of releases 1.0 and 1.1 used. The revision 2 RTL is
+eco/rev2.patch applied to it. A later RTL change needs a reason from a report,
+a review or a failing test, cited in its commit. The runs so far called for
+none: every sign-off failure came from the flow, the constraints or the
+sign-off configuration. The derivative's RTL is the revision 2 RTL with
+two values changed by its own patch, the default of ``N_LANES`` (4) and
+``ID`` (0x524E4402).
+
+Release 2.0
+-----------
+
+Release 2.0 is the four-lane derivative ``rnc_chip_4lane``, at commit
+ce0c44e. ``signoff run signoff/rnc_chip_4lane.toml --release`` on a clean
+clone of commit ce0c44e, beside the project's parent folder, with its build
+folder linked to the one that ``make signoff`` had built the derivative in,
+gave ``SIGNOFF PASS rnc_chip_4lane: 30 passed`` with the release bars (run record Release 2.0).
+
+Release notes:
+
+- The revision 2 function at four lanes, with nine 512x32 SRAM macros, as
+  one flat, sealed and filled die in IHP SG13G2, 2,362.56 um square
+  (5.58 mm2), with the 64 pads and lead table of releases 1.0 and 1.1, at
+  115.2 MHz. ``ID`` reads 0x524E4402.
+- An update takes 7,272 cycles at the pins against 9,408 at three lanes, so
+  an update that sets ``DIV`` cuts the speaker words at the start of slot
+  10 (Herblay-RNC interface, Revision 2 outputs). Everything else seen at
+  the pins is that of revision 2.
+- Every target in the project overview's targets table is met, every
+  sign-off check passes, and every own check passes on its database and
+  fails its fault case.
+- Scan has 8 chains of 784 and 785 flops; a tester program of release 1.0
+  or 1.1 does not apply.
+- Open: the 'tool:' row for the BIST controller's flops and lockup latch,
+  which sign-off's timer leaves unclocked in ``capture`` and ``shift``
+  (``make clock-report`` times the flops); the NC analog pads' placeholder
+  share of the power figure; and 10 markers of the kit's stricter antenna
+  deck, the worst at a ratio of 200.2 against 200 (run record Four-lane
+  derivative: sign-off).
+- Views, built by ``make 4lane-views`` and read back: the same seventeen as
+  for release 1.0.
