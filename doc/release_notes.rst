@@ -191,10 +191,19 @@ Release 2.1
 -----------
 
 Release 2.1 is the derivative's tape-out base, built on main under the same
-level ``rnc_chip_4lane``. It is not cut yet: its layout at commit fc842d0
-gave ``SIGNOFF PASS rnc_chip_4lane: 29 passed`` in the run that wrote its
-record (run record Release 2.1: routing and sign-off), and the single ``make signoff`` from a clean checkout over all
-three parts and the release run are still to come.
+level ``rnc_chip_4lane``, at commit 482ae8c. One ``make signoff`` from a
+clean checkout of that commit gave ``SIGNOFF PASS`` for ``rnc_chip`` (30
+passed), ``rnc_chip_rev2`` (31 passed) and ``rnc_chip_4lane`` (30 passed),
+with every own check passing on each database and failing its fault case
+(run record Eighth whole sign-off). It rebuilt the layout of commit
+fc842d0 exactly, whose recording run wrote the derivative's rows of
+runs/signoff.csv (run record Release 2.1: routing and sign-off).
+``signoff run signoff/rnc_chip_4lane.toml --release`` on a clean clone of
+commit 482ae8c, beside the project's parent folder, with its build folder
+linked to the one that ``make signoff`` had built the derivative in, gave
+``SIGNOFF PASS rnc_chip_4lane: 30 passed`` with the release bars (run
+record Release 2.1). A metal-only fix of the derivative starts from this
+database.
 
 Changes against release 2.0:
 
@@ -210,3 +219,18 @@ Changes against release 2.0:
   against 3.303 ns.
 - The bench of every part has a ``bist_fault`` run, and ``make test-power``
   gives power and static drop in ``bist`` and ``shift``.
+- Open: the 'tool:' row for the BIST controller's flops and lockup latch,
+  which sign-off's timer still leaves unclocked in ``capture`` and
+  ``shift`` (``make clock-report`` times the flops: setup +3.709 ns, hold
+  +0.418 ns slow and +0.132 ns fast); the NC analog pads' placeholder share
+  of the power figure; and the stricter antenna deck's worst metal ratio of
+  200.5 against 200, within the 220 that may stand. Setup at the slow
+  corner keeps +0.322 ns, against +0.662 ns in release 2.0, on a path
+  inside the sequencer.
+
+After the cut, the periphery unit bench (tests/unit/periph) of revision 2
+and of the derivative was made to expect each part's own ``ID`` (0x524E4302
+and 0x524E4421) in their patches; it had expected release 1.0's and failed
+its two register cases in both copies. The bench is run by neither CI nor
+sign-off. Only that bench's file changed in the two patches: the RTL, the
+chip bench, the flow scripts and the sign-off configurations are as cut.

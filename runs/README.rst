@@ -269,3 +269,21 @@ reach that check.
      - 0
      - 0
      - 905,689
+   * - eighth whole sign-off: releases 1.0 and 1.1 and release 2.1, one ``make signoff`` from a clean checkout (signoff_eighth.rst)
+     - 482ae8c
+     - sealed, filled GDS of each; SIGNOFF PASS, 30, 31 and 30 passed
+     - +0.624 / +0.624 / +0.322
+     - 0
+     - +0.057 / +0.057 / +0.050 fast
+     - 0
+     - 0 / 0 / 0
+     - 780,842 / 781,551 / 905,689
+   * - release 2.1 (the derivative's tape-out base): ``signoff --release`` (release_2_1.rst)
+     - 482ae8c
+     - release bars; SIGNOFF PASS, 30 passed
+     - +0.322
+     - 0
+     - +0.050 fast
+     - 0
+     - 0
+     - 905,689
