@@ -83,6 +83,11 @@ therefore those of the run record Release 2.1: routing and sign-off.
      - 781,551
      - 905,689
 
+The ``bist_fault`` run, a March C- miscompare in a lane macro and then in
+the two-port macro, passed in each part's bench (``run/test=bist_fault``)
+and on both netlists of each part in gate-level simulation
+(``synth/test=bist_fault``, ``final/test=bist_fault``).
+
 The sign-off timer still gives the 35 BIST controller flops and the lockup
 latch behind ``u_core.u_cg_mbist.u_gate`` no clock in ``capture`` and
 ``shift`` (its register table marks them unclocked in this run too), so
