@@ -28,7 +28,7 @@ The run took 16,753 s (4 h 39 min) of wall time and ended::
      - 4,664 s
    * - release 1.1
      - ``SIGNOFF PASS rnc_chip_rev2: 31 passed``
-     - all passed and failed their fault cases, views 17 of 17
+     - all passed; scan shift, clock report, chains and capture failed their fault cases on revision 2's database (its reset, SRAM hold and lockstep steps have none in ``make signoff``; release 1.0's fault cases cover the same scripts), views 17 of 17
      - 5,145 s
    * - release 2.1 (the derivative)
      - ``SIGNOFF PASS rnc_chip_4lane: 30 passed``
