@@ -195,8 +195,7 @@ level ``rnc_chip_4lane``, at commit 482ae8c. One ``make signoff`` from a
 clean checkout of that commit gave ``SIGNOFF PASS`` for ``rnc_chip`` (30
 passed), ``rnc_chip_rev2`` (31 passed) and ``rnc_chip_4lane`` (30 passed),
 with every own check passing on each database, and each fault case that
-``make signoff`` runs failing
-(run record Eighth whole sign-off). It rebuilt the layout of commit
+``make signoff`` runs failing as it must (run record Eighth whole sign-off). It rebuilt the layout of commit
 fc842d0 exactly, whose recording run wrote the derivative's rows of
 runs/signoff.csv (run record Release 2.1: routing and sign-off).
 ``signoff run signoff/rnc_chip_4lane.toml --release`` on a clean clone of
