@@ -53,3 +53,6 @@ $(D4)/src.done: $(D4_STAMPS)/src
 # make 4lane-check-floorplan, runs there on build/rnc_chip_4lane
 4lane-%: $(D4)/src.done
 	$(MAKE) -C $(D4_SRC) $*
+
+# revision 2.2, made in metal on this database
+include derivative/m2/rnc_chip_4lane_m2.mk

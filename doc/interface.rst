@@ -12,7 +12,9 @@ updates in a row, and a new ``ID`` value. What revision 2 changes is marked
 as such under Registers, Outputs, Requests that meet and Resets, and
 everything else holds for both revisions. The four-lane derivative
 ``rnc_chip_4lane`` behaves as revision 2 except for its ``ID`` value and the
-length of an update (see Four-lane derivative).
+length of an update (see Four-lane derivative). Revision 2.2
+(``rnc_chip_4lane_m2``) is the derivative with ``DIV`` at the eighth clamped
+update in a row and an ``ID`` of its own (see Revision 2.2).
 
 Pins
 ----
@@ -419,53 +421,62 @@ Revision 2 registers
      - revision 1
      - revision 2
      - four-lane derivative
+     - revision 2.2
    * - 0x00
      - ``ID``
      - 0x524E4301
      - 0x524E4302
      - 0x524E4402 (release 2.0), 0x524E4421 (release 2.1)
+     - 0x524E4422
    * - 0x02
      - ``STATUS``
      - [7] reads 0
      - [7] ``DIV`` adaptation stopped, sticky and cleared by writing 1 like bits 0 to 6
      - as revision 2
+     - as revision 2, set at the eighth clamped update in a row
    * - 0x03
      - ``IRQEN``
      - [7] reads 0, writes ignored
      - [7] enables ``DIV`` onto ``irq``, read/write, reset 0
      - as revision 2
+     - as revision 2
 
 An update is clamped when at least one of its four speaker words was
 clamped, that is when the event that sets ``STATUS.SAT`` occurred during the
 update. A hidden 2-bit count of clamped updates in a row sits behind
-``DIV``. It changes at the end of an update, in the cycle of its ``UPD``
-event:
+``DIV``, of 3 bits in revision 2.2. It changes at the end of an update, in
+the cycle of its ``UPD`` event:
 
 .. list-table::
    :header-rows: 1
 
    * - update
-     - count before
+     - count before, revision 2
+     - count before, revision 2.2
      - ``DIV`` after
      - count after
    * - clamped
      - 3
+     - 7
      - set
      - 0
    * - clamped
      - 0 to 2
+     - 0 to 6
      - unchanged
      - count + 1
    * - not clamped
+     - any
      - any
      - unchanged
      - 0
 
 ``DIV`` therefore rises at the end of exactly the fourth clamped update in a
-row. A frame dropped by an overrun, or not started because ``CTRL.EN`` is
-clear, is not an update and leaves the count as it is. Writing 1 to
-``STATUS[7]`` clears ``DIV`` and restarts the count at 0. While ``DIV`` is
-set the count goes on counting clamped updates, and it cannot be read.
+row, and in revision 2.2 at the end of exactly the eighth. A frame dropped
+by an overrun, or not started because ``CTRL.EN`` is clear, is not an
+update and leaves the count as it is. Writing 1 to ``STATUS[7]`` clears
+``DIV`` and restarts the count at 0. While ``DIV`` is set the count goes on
+counting clamped updates, and it cannot be read.
 
 Every update that starts while ``DIV`` is set runs without adaptation, as if
 ``CTRL.ADAPT`` were clear, so it writes no speaker coefficient. An update
@@ -559,7 +570,8 @@ between depend on the phase of ``clk`` against ``tdm_bclk``.
 At four lanes the last row is the pair that the test vectors of the
 derivative give for such a frame. For the other frames they give 96 and 96
 when a frame is sent whole and 0 and 0 when its update starts with ``DIV``
-set.
+set. Revision 2.2 keeps the derivative's update schedule, so the four-lane
+column holds for it, and its vectors give the same pairs.
 
 Requests that meet
 ------------------
@@ -638,6 +650,27 @@ event, and the count is the hidden count of clamped updates in a row.
    * - frame complete with ``CTRL.EN`` clear while the count is above 0
      - not an update, the count is unchanged
 
+In revision 2.2 every case above holds with the count of eight. The cases
+that depend on it are these.
+
+.. list-table:: Revision 2.2
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - write of 1 to ``STATUS[7]`` in the cycle of the end of the eighth clamped update in a row, with ``DIV`` clear or set
+     - ``DIV`` stays set (the set wins), the count is 0
+   * - write of 1 to ``STATUS[7]`` in the cycle of the end of the seventh clamped update in a row
+     - ``DIV`` is cleared, the count is 0, and that update is not counted
+   * - unclamped update after seven clamped updates in a row
+     - ``DIV`` is unchanged, the count is 0
+   * - seven clamped updates after ``DIV`` rose, with no clearing write
+     - ``DIV`` stays set and the count is 7, so the next clamped update sets ``DIV`` again and the count returns to 0
+   * - frame dropped by an overrun, or complete with ``CTRL.EN`` clear, after seven clamped updates in a row
+     - not an update, the count stays 7, and the next clamped update sets ``DIV``
+   * - soft reset during an update with the count at 7
+     - the update is abandoned and never counted, ``DIV`` and the count are cleared
+
 Resets
 ------
 
@@ -663,6 +696,7 @@ whatever the speed of ``spi_sck``.
 In revision 2 and the four-lane derivative both core resets (``rst_n`` and
 ``CTRL.SRST``) also clear ``STATUS.DIV`` and the count of clamped updates,
 and ``IRQEN[7]`` resets to 0. The minimum lengths are those of revision 1.
+Revision 2.2 resets as the derivative does.
 
 Four-lane derivative
 --------------------
@@ -714,18 +748,22 @@ releases 1.0 and 1.1 (0x524E43).
    * - bits
      - field
      - release 2.1
+     - release 2.2
      - metal-programmable
    * - [31:8]
      - part code
+     - 0x524E44
      - 0x524E44
      - no
    * - [7:4]
      - base-layer release
      - 0x2
+     - 0x2
      - yes
    * - [3:0]
      - metal revision
      - 0x1
+     - 0x2
      - yes
 
 Each bit of the low byte has a tie-high and a tie-low cell, both placed
@@ -734,3 +772,25 @@ metal-only fix moves the load of every bit that changes from the tie-low
 cell's output to the tie-high cell's output, or back, and leaves the base
 layers as they are. The cells and their names are given in the
 specification (Herblay-RNC specification, Metal revision field).
+
+Revision 2.2
+------------
+
+``rnc_chip_4lane_m2`` (release 2.2) is release 2.1 fixed in the metal
+layers alone. It has the pins, TDM slots, SPI transactions, registers,
+memory spaces, outputs, resets and update schedule of the derivative. Two
+things differ:
+
+- ``DIV`` rises at the end of the eighth clamped update in a row, from a
+  hidden 3-bit count (Revision 2 registers). The count changes only in the
+  cycle of an ``UPD`` event, is cleared by an update that is not clamped and
+  by a write of 1 to ``STATUS[7]``, goes on counting while ``DIV`` is set,
+  and is left as it is by a frame that is dropped or not started. The cases
+  that meet in one cycle are in Requests that meet.
+- ``ID`` reads 0x524E4422: base-layer release 2 in bits [7:4] as in release
+  2.1, and metal revision 2 in bits [3:0] (Identifier from release 2.1).
+
+For the same setup and frames the speaker words, clamps, coefficients and
+lattice state equal those of release 2.1 until release 2.1 sets ``DIV``.
+From the fourth clamped update in a row release 2.1 stops adapting and
+mutes its speaker words, while release 2.2 goes on until the eighth.

@@ -21,7 +21,10 @@ a divergence guard and a new chip identifier. Its structure is given in the
 section Revision 2. The four-lane derivative ``rnc_chip_4lane`` is revision 2
 at ``N_LANES`` = 4 with its own identifier and outline, given in the section
 Four-lane derivative. Everything else holds for both revisions and for the
-derivative.
+derivative. Revision 2.2 (``rnc_chip_4lane_m2``, release 2.2) is a fix of the
+derivative made in the metal layers alone on the release 2.1 layout. It
+raises ``DIV`` at the eighth clamped update in a row and reads an ``ID`` of
+its own, and is given in the section Revision 2.2.
 
 Units
 -----
@@ -649,6 +652,97 @@ byte can be reached this way. Raising the metal revision from 1 to 2
 (0x524E4422), for example, moves bit 0 to its tie-low cell and bit 1 to its
 tie-high cell. The RTL of the fix sets ``REVISION`` to the new value, so
 that the fixed netlist stays equivalent to it.
+
+Revision 2.2
+------------
+
+Revision 2.2 is the function of release 2.1 with one change to the
+divergence guard: ``DIV`` rises at the end of the eighth clamped update in
+a row, not the fourth. ``ID`` reads 0x524E4422, with base-layer release 2
+in bits [7:4] and metal revision 2 in bits [3:0]. Everything else, the
+update schedule, outline, floorplan, pads and clocks included, is release
+2.1's. The rule as the host sees it, with the cases that meet in one cycle,
+is in the interface document (Herblay-RNC interface, Revision 2.2).
+
+The change lies in ``csr`` alone. The count of clamped updates in a row
+gains a third bit, and the set condition compares it with 7.
+
+.. list-table:: Guard registers of ``csr``
+   :header-rows: 1
+
+   * - register
+     - revision 2, releases 1.1 to 2.1
+     - revision 2.2
+   * - ``clamp_seen``
+     - set by ``evt_sat``, cleared at ``evt_upd``
+     - as revision 2
+   * - ``div_count``
+     - ``[1:0]``, changed at ``evt_upd`` and cleared by a write of 1 to ``STATUS[7]``
+     - ``[2:0]``, changed and cleared as in revision 2
+   * - ``div``
+     - set at the ``evt_upd`` that ends a clamped update with ``div_count`` = 3
+     - set at the ``evt_upd`` that ends a clamped update with ``div_count`` = 7
+   * - ``REVISION`` of ``metal_revision``
+     - 0x21 (release 2.1)
+     - 0x22
+
+As in revision 2, ``div_count`` changes only at ``evt_upd``, returns to 0
+after an update that is not clamped, at the set of ``div`` and at a
+clearing write, and goes on counting while ``div`` is set. The soft reset
+and ``rst_n`` clear it.
+
+Sources
+~~~~~~~
+
+Revision 2.2 is built from a copy of the sources in
+``build/rnc_chip_4lane_m2/src`` (``make 4lane-m2-src``). Make writes it as
+it writes the derivative's copy and then applies the revision 2.2 patch,
+which changes ``csr``, the reference model, the vector generator, the
+testbench and the copy's sign-off level. No file of
+releases 1.0 to 2.1 is changed. The vectors are in ``tests/cases/4lane_m2``
+(``make 4lane-m2-cases``, held to the generator by ``make
+4lane-m2-cases-check``). Their divergence case runs 28 frames: ``DIV`` rises
+after frame 7, is cleared before frame 10, seven clamped updates and an
+unclamped one follow, and ``DIV`` rises again after frame 25. The other
+three cases are those of the derivative, and the saturation case now sets
+``DIV`` after frame 11 in place of frame 7.
+
+The reference netlist of the revision 2.2 RTL is written by the copy's
+synthesis script (``make 4lane-m2-synth``). It is the netlist that the
+fixed layout is proved equivalent to, and it is not placed.
+
+.. list-table:: Synthesis, ``1_synth_cells.txt`` of each netlist
+   :header-rows: 1
+
+   * - netlist
+     - logic cells
+     - logic area
+     - flops
+   * - release 2.1 (``make 4lane-synth``)
+     - 48,121
+     - 678,353 um2
+     - 6,274
+   * - revision 2.2 (``make 4lane-m2-synth``)
+     - 48,244
+     - 679,052 um2
+     - 6,275
+
+The RTL adds one flop and a few gates of its cone, but the mapping of the
+whole netlist shifts by up to about a hundred cells of a type, so the
+difference of 123 cells is not the size of the fix. The layout takes the
+change from spare cells only.
+
+Change in the layout
+~~~~~~~~~~~~~~~~~~~~
+
+The fix is made on the release 2.1 database, and no cell is added, removed,
+moved or resized. The third count bit is a spare flop of a cluster near
+``csr``, whose data, reset and enable (a spare 2:1 mux, since the kit's
+flops have no enable) are reconnected, while its clock and scan connections
+stay as they are. The revision field steps from 0x21 to 0x22 by moving bit 0
+to its tie-low cell and bit 1 to its tie-high cell (Metal revision field).
+The new nets are routed on Metal1 to Metal4, so the fix changes the masks
+of Metal1 to Metal4 and Via1 to Via3 at most.
 
 Internal interfaces
 -------------------
