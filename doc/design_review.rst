@@ -363,3 +363,71 @@ input, which ``scan_en`` low shuts off.
      - low
      - The interface gives the fields of ``ID`` in release 2.1 (bits 7:4 base-layer release, bits 3:0 metal revision, bits 7:0 metal-programmable), and the register set follows from bits 31:8.
      - The bench's ``ID`` read on RTL and gate simulation on both netlists, expecting 0x524E4421.
+
+Release 2.2 review
+------------------
+
+Before the first routing of release 2.2, the plan's section Metal-only fix
+on the tape-out base (release 2.2) was read against the requirements by a
+reviewer who had no part in it. The reviewer mapped the patch onto the seven
+logic cells of cluster ``spare_42`` (XOR2, NOR2, 2:1 mux, inverter and
+AND-OR-invert into the flop's D, NAND2 and inverter into the load of the old
+``div_set``), applied it to a copy of the release 2.1 database and timed it.
+No fault was found in the following. The flop hangs on a leaf of the free
+tree that also clocks ``div`` and ``div_count[1:0]``, with no clock gate on
+either path, and arrives within 14 ps of them (2.914 ns against 2.916 to
+2.928 ns at the slow corner), so the count is clocked alike in every mode.
+Its new reset net is the core reset of ``div_count[1:0]``, bypassed by
+``rst_n`` in the test modes, and meets removal by 0.593 ns at the fast
+corner. Its scan pins and chain place stay, so the chain check and the scan
+shift simulation hold, and capture now takes the next count bit. Hold on the
+new paths is at least +0.314 ns at the fast corner in ``func`` and +0.313 ns
+in ``capture`` and ``shift`` with the new wires left out, and setup at least
++5.497 ns at the slow corner. The mapped patch on the release 2.1 gates
+equals the revision 2.2 RTL for all 512 values of the count, ``DIV``,
+``UPD``, the clamp inputs and the ``STATUS`` write, a clear in the cycle of
+``UPD`` included. The old ``div_set`` net has one load, whose output also
+feeds ``adapt_run``, so the AND at that load serves ``div`` and ``adapt_q``
+alike. No changed net carries Metal5 in release 2.1, none exceeds 6 loads,
+the longest new connection spans 114 um, and eight revision ties stay
+unloaded as in release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - M1
+     - The divergence case of the vectors has 16 frames, all clamped but the quiet frame 9, and a clearing write of ``STATUS[7]`` before frame 7, which also clears the count. Its longest run is then seven clamped updates, so with the model's limit at eight the regenerated case expects ``DIV`` low in every frame, and the run passes without ``DIV`` rising, the cut at slot 10, ``irq`` or ``mute``. Only the saturation case still raises ``DIV`` (frame 11).
+     - medium
+     - The revision 2.2 patch of the model lengthens the case so that ``DIV`` rises at the eighth clamped update, is cleared, and rises again at the eighth after the quiet frame, and the bench's own divergence series count eight updates. The case run fails when its expected ``DIV`` never rises.
+     - ``make 4lane-m2-cases-check``; bench run ``divergence`` on the RTL and both netlists with two rises of ``DIV``; sign-off mutants with the compare against 7 changed.
+   * - M2
+     - The database keeps the count's bits as ``u_core.u_csr.div_count\[0\]``. Renamed to the plain ``u_core.u_csr.div_count[2]``, the flop's output is written as bit 2 of a new bus (``wire [2:0] \u_core.u_csr.div_count``), whose bits 0 and 1 are neither driven nor read, and its name differs from the synthesized ``\u_core.u_csr.div_count[2]``, so equivalence cannot match the register by its output net.
+     - low
+     - The net is renamed ``u_core.u_csr.div_count\[2\]``, which the netlist writer gives as the scalar ``\u_core.u_csr.div_count[2]`` beside bits 0 and 1 (tried on a copy of the release 2.1 database).
+     - The ECO stops unless the written final netlist has that scalar net on the flop's Q and no bus of that name; sign-off equiv and structure on release 2.2.
+   * - M3
+     - The register file's place as the spare stage measures it (the centre of the 128 ``csr`` registers, where the revision ties stand) makes ``spare_21`` in lane 3's band the nearest cluster (74.9 um, ``spare_42`` 98.5 um). ``spare_21`` lies 204 um from ``div_count[0]``, its seven connections to the count's logic span 167 to 220 um (half-perimeter) against 81 to 114 um from ``spare_42``, and its leaf arrives 0.078 ns after the count's at the slow corner.
+     - low
+     - The plan names ``spare_42``, the cluster nearest ``div`` and ``div_count[1:0]``, and the ECO stops if the chosen flop's clock is not on the free tree of those registers.
+     - The ECO log (cluster, clock net, arrival against ``div_count[0]``) and ``make 4lane-m2-clock-report`` in ``func``, ``capture`` and ``shift``.
+   * - M4
+     - The spare stage marks every spare logic cell and spare tie net do-not-touch. Connecting ``spare_42_xor`` stops with ODB-0370 and ODB-0369, and moving ``spare_42_flop`` RESET_B off ``spare_42_high`` with ODB-0372. Clearing the marks over the block would leave the unused spares open to later repair.
+     - low
+     - The ECO clears the mark on the used cells and the tie nets they leave only, and sets it again on the used cells after routing. The floorplan check holds the used cells, by its list, to their new nets and the rest to their ties.
+     - The ECO log of cleared and restored marks; ``make 4lane-m2-check-floorplan`` (``spare_ties`` with the used-spare list) with a fault case that leaves one used cell unmarked.
+   * - M5
+     - The configuration bounds cells added, removed, moved and resized, and ``[frozen]`` holds Metal5 and above, but nothing bounds the nets routed again. A detailed route that rips up hundreds of held nets on Metal2 to Metal4 still passes, though the plan holds every net that the patch leaves alone.
+     - low
+     - A goal on ``nets_rerouted`` from the patch's list, 21 nets whose connections change (7 new), with its reason in the configuration.
+     - Sign-off ``goals`` on release 2.2.
+   * - M6
+     - The configuration reads the resynthesized netlist from the release 2.2 build folder itself, while the synthesis of the revision 2.2 RTL is in its ``synth`` subfolder and no rule copies it. Equivalence and the size checks then cannot read their netlist, and fail.
+     - low
+     - The release 2.2 synthesis rule writes the netlist where the configuration reads it.
+     - Sign-off ``equiv`` and ``size`` on release 2.2 from a clean build.
