@@ -60,6 +60,8 @@ step rev2_src make rev2-src
 step 4lane_src make 4lane-src
 step 4lane_cases make 4lane-cases-check
 step 4lane_pad_table make 4lane-pad-table-check
+step 4lane_m2_src make 4lane-m2-src
+step 4lane_m2_cases make 4lane-m2-cases-check
 
 # release layout
 {
@@ -76,6 +78,10 @@ step 4lane_pad_table make 4lane-pad-table-check
     step 4lane_early needs 4lane_place signoff_only signoff/rnc_chip_4lane.toml build/ci/4lane_early \
         --early build/rnc_chip_4lane/3_place.odb
     step 4lane_floorplan needs 4lane_place make -k 4lane-check-floorplan 4lane-check-floorplan-test
+    # revision 2.2 is placed only as release 2.1, so its constraints are held
+    # to that placement
+    step 4lane_m2_early needs 4lane_place signoff_only signoff/rnc_chip_4lane_m2.toml build/ci/4lane_m2_early \
+        --early build/rnc_chip_4lane/3_place.odb
 } &
 
 # function
@@ -86,9 +92,19 @@ step 4lane_pad_table make 4lane-pad-table-check
     step rev2_function signoff_only signoff/rnc_chip_rev2.toml build/ci/rev2_function --only lock,design,bench,coverage
     step 4lane_model python3 build/rnc_chip_4lane/src/model/test_model.py
     step 4lane_function signoff_only signoff/rnc_chip_4lane.toml build/ci/4lane_function --only lock,design,bench,coverage
+    step 4lane_m2_model python3 build/rnc_chip_4lane_m2/src/model/test_model.py
+    step 4lane_m2_function signoff_only signoff/rnc_chip_4lane_m2.toml build/ci/4lane_m2_function --only lock,design,bench,coverage
     step reset_sim make reset-sim
     step reset_sim_fault make reset-sim-test
     step rev2_reset_sim bash -c "cd build/rnc_chip_rev2/src && RESET_DIR=../checks/reset_sim bash scripts/reset_sim.sh"
+} &
+
+# periphery unit bench of every part
+{
+    step periph bash tests/unit/periph/run.sh
+    step rev2_periph bash build/rnc_chip_rev2/src/tests/unit/periph/run.sh
+    step 4lane_periph bash build/rnc_chip_4lane/src/tests/unit/periph/run.sh
+    step 4lane_m2_periph bash build/rnc_chip_4lane_m2/src/tests/unit/periph/run.sh
 } &
 
 wait
@@ -96,8 +112,10 @@ wait
 # summary
 steps=(lock model pad_table function rev2_src rev2_model rev2_cases rev2_function
     4lane_src 4lane_model 4lane_cases 4lane_pad_table 4lane_function
+    4lane_m2_src 4lane_m2_model 4lane_m2_cases 4lane_m2_function
     place early floorplan floorplan_fault reset_sim reset_sim_fault scan_sim rev2_reset_sim
-    4lane_place 4lane_early 4lane_floorplan)
+    periph rev2_periph 4lane_periph 4lane_m2_periph
+    4lane_place 4lane_early 4lane_floorplan 4lane_m2_early)
 for result in build/ci/*.result; do
     name=$(basename "$result" .result)
     [[ " ${steps[*]} " == *" $name "* ]] || steps+=("$name")
