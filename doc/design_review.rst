@@ -414,7 +414,7 @@ unloaded as in release 2.1.
    * - M3
      - The register file's place as the spare stage measures it (the centre of the 128 ``csr`` registers, where the revision ties stand) makes ``spare_21`` in lane 3's band the nearest cluster (74.9 um, ``spare_42`` 98.5 um). ``spare_21`` lies 204 um from ``div_count[0]``, its seven connections to the count's logic span 167 to 220 um (half-perimeter) against 81 to 114 um from ``spare_42``, and its leaf arrives 0.078 ns after the count's at the slow corner.
      - low
-     - The plan names ``spare_42``, the cluster nearest ``div`` and ``div_count[1:0]``, and the ECO stops if the chosen flop's clock is not on the free tree of those registers.
+     - None. The plan's rule is kept, so the flop is ``spare_21_flop``. The patch stage measures from the centre of the ``csr`` registers, as the spare stage planned the clusters, and the longer nets only add hold margin. The patch stage traces the flop's clock and that of ``div_count[0]`` to the ``clk`` pad through trunk buffers only, with no gate or mux on either path, and records the trace.
      - The ECO log (cluster, clock net, arrival against ``div_count[0]``) and ``make 4lane-m2-clock-report`` in ``func``, ``capture`` and ``shift``.
    * - M4
      - The spare stage marks every spare logic cell and spare tie net do-not-touch. Connecting ``spare_42_xor`` stops with ODB-0370 and ODB-0369, and moving ``spare_42_flop`` RESET_B off ``spare_42_high`` with ODB-0372. Clearing the marks over the block would leave the unused spares open to later repair.

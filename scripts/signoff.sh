@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# releases 1.0 and 1.1 and the four-lane derivative from a clean checkout to
-# their filled GDS, the project's own checks on each, and the sign-off
-# command on each
+# releases 1.0 and 1.1, the four-lane derivative and its metal fix from a
+# clean checkout to their filled GDS, the project's own checks on each, and
+# the sign-off command on each
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-levels=${SIGNOFF_LEVELS:-"rnc_chip rnc_chip_rev2 rnc_chip_4lane"}
+levels=${SIGNOFF_LEVELS:-"rnc_chip rnc_chip_rev2 rnc_chip_4lane rnc_chip_4lane_m2"}
 build=build/rnc_chip
 rev2=build/rnc_chip_rev2
 d4=build/rnc_chip_4lane
@@ -73,6 +73,36 @@ if wanted rnc_chip || wanted rnc_chip_rev2; then
         levels=${levels/rnc_chip_rev2/}
         levels=${levels/rnc_chip /}
     fi
+fi
+
+# revision 2.2 is made on the derivative's final database, so its layout
+# starts once that is built, and its sign-off as soon as its own is done
+m2=build/rnc_chip_4lane_m2
+if wanted rnc_chip_4lane_m2; then
+    mkdir -p $m2/logs
+    rm -f $m2/logs/flow.status
+    m2_log=$m2/logs/signoff_run.log
+    (
+        start=$SECONDS
+        if wanted rnc_chip_4lane; then
+            while [ ! -s $d4/logs/flow.status ] && kill -0 $d4_pid 2> /dev/null; do
+                sleep 30
+            done
+            read -r base_status _ < $d4/logs/flow.status || base_status=FAIL
+        elif make 4lane-gds > $m2/logs/base_flow.log 2>&1; then
+            base_status=pass
+        else
+            base_status=FAIL
+        fi
+        if [ "$base_status" = pass ] && make 4lane-m2-gds > $m2/logs/flow.log 2>&1; then
+            echo "pass $((SECONDS - start))" > $m2/logs/flow.status
+            signoff run signoff/rnc_chip_4lane_m2.toml -j "${SIGNOFF_M2_JOBS:-6}" ${SIGNOFF_M2_ARGS:-} > "$m2_log" 2>&1
+        else
+            echo "FAIL $((SECONDS - start))" > $m2/logs/flow.status
+        fi
+    ) &
+    m2_pid=$!
+    m2_start=$SECONDS
 fi
 
 # release 1.0: the sign-off command beside the own checks, which read the
@@ -163,6 +193,43 @@ if wanted rnc_chip_4lane; then
     fi
 fi
 
+# revision 2.2: its own configuration, and the own checks run by its
+# copy's Makefile on build/rnc_chip_4lane_m2; -o keeps make from building
+# that database by the copy's flow rules
+m2make() {
+    make -C $m2/src -o ../6_final.odb "$@"
+}
+
+if wanted rnc_chip_4lane_m2; then
+    while [ ! -s $m2/logs/flow.status ] && kill -0 $m2_pid 2> /dev/null; do
+        sleep 30
+    done
+    read -r m2_flow_status m2_flow_seconds < $m2/logs/flow.status || m2_flow_status=FAIL
+    echo "4lane_m2_flow ${m2_flow_status} ${m2_flow_seconds:-0}" >> "$times"
+    tail -n 5 $m2/logs/flow.log
+    if [ "$m2_flow_status" != pass ]; then
+        failed="$failed 4lane_m2_flow"
+        echo "no layout of revision 2.2"
+    else
+        db=../6_final.odb
+        spef=../6_final.spef
+        step 4lane_m2_masks make 4lane-m2-masks 4lane-m2-masks-test
+        step 4lane_m2_scan_sim m2make scan-sim-test SCAN_DB=$db
+        step 4lane_m2_reset_sim m2make reset-sim reset-sim-test
+        step 4lane_m2_clock_report m2make clock-report clock-report-test CLOCK_DB=$db CLOCK_SPEF=$spef
+        step 4lane_m2_far_sinks m2make far-sinks far-sinks-test FAR_DB=$db
+        step 4lane_m2_chains m2make check-chains check-chains-test CHAIN_DB=$db
+        step 4lane_m2_spares make 4lane-m2-check-spares 4lane-m2-check-spares-test
+        step 4lane_m2_sram_hold m2make sram-hold HOLD_DB=$db HOLD_SPEF=$spef
+        step 4lane_m2_capture m2make check-capture check-capture-test CAPTURE_DB=$db
+        step 4lane_m2_test_power m2make test-power test-power-test POWER_DB=$db POWER_SPEF=$spef
+        step 4lane_m2_antenna make antenna-strict GDS=$m2/6_final.gds
+        step 4lane_m2_mutant_lockstep m2make mutant-lockstep mutant-lockstep-test MUTANTS_DIR=../mutants
+
+        verdict rnc_chip_4lane_m2 "$m2_log" $m2_pid $m2_start
+    fi
+fi
+
 # the hand-off views take the parasitics that sign-off extracted
 if wanted rnc_chip; then
     step views make views
@@ -172,6 +239,10 @@ if wanted rnc_chip_rev2; then
 fi
 if wanted rnc_chip_4lane && [[ $failed != *4lane_flow* ]]; then
     step 4lane_views make 4lane-views
+fi
+
+if wanted rnc_chip_4lane_m2 && [[ $failed != *4lane_m2_flow* ]]; then
+    step 4lane_m2_views m2make views
 fi
 
 echo "stage times in $times"

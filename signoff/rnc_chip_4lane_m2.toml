@@ -33,6 +33,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# 19 nets change their connections, and the routing session released 11
+# held neighbours whose wires left a spare pin no access; every other net
+# keeps its wires
+[[goal]]
+figure = "nets_rerouted"
+max = 30
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rnc_chip_func.sdc"]
