@@ -11,7 +11,8 @@ proc changed_nets {block path} {
     }
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      set net [$block findNet [regsub -all {(?<!\\)([][])} $name {\\\1}]]
+      set plain [string map {\\[ [ \\] ]} $name]
+      set net [$block findNet [string map {[ \\[ ] \\]} $plain]]
     }
     if {$net ne "NULL"} {
       dict set nets [$net getName] $net
