@@ -431,3 +431,25 @@ unloaded as in release 2.1.
      - low
      - The release 2.2 synthesis rule writes the netlist where the configuration reads it.
      - Sign-off ``equiv`` and ``size`` on release 2.2 from a clean build.
+
+The covering runs of release 2.2 gave the following (run records Release
+2.2: sign-off, and Release 2.2: the metal-only patch and its connection).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 95
+
+   * - id
+     - outcome
+   * - M1
+     - The divergence case has 28 frames, and ``DIV`` rises after frames 7 and 25. ``make 4lane-m2-cases-check`` passes and fails on release 2.1's vectors. The bench and gate simulation pass with the divergence run, which fails 307 checks on release 2.1's RTL, and the mutant of the ``DIV`` condition is caught.
+   * - M2
+     - The flop's output net is the scalar ``\u_core.u_csr.div_count[2]`` in the final netlist, and sign-off's ``equiv`` and ``structure`` pass on release 2.2.
+   * - M3
+     - ``spare_21_flop`` is used. The patch stage traced its clock and that of ``div_count[0]`` to the ``clk`` pad through trunk buffers only, and ``make clock-report`` passes in every mode.
+   * - M4
+     - The connect stage lifts and restores the mark on each edited cell and tie net. The spare check passes with the list of used spares and fails its fault cases.
+   * - M5
+     - ``nets_rerouted`` is bounded at 30, and 23 nets were routed again.
+   * - M6
+     - ``make 4lane-m2-synth`` writes ``build/rnc_chip_4lane_m2/1_synth.v``, and sign-off's ``equiv`` and ``size`` pass.

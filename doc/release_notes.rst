@@ -5,8 +5,9 @@ Herblay-RNC is released as a flat chip in IHP SG13G2. Release 1.0 has three
 lanes and seven macros. Release 1.1 is revision 2, made as an ECO on the
 release 1.0 layout. Release 2.0 is the four-lane derivative with nine macros
 on an outline of its own, and release 2.1 is its tape-out base, with spare
-cells and a metal revision field. Each release is judged by its own sign-off
-configuration, and ``make signoff`` rebuilds and judges all three.
+cells and a metal revision field. Release 2.2 is the first fix of release
+2.1 made in metal alone. Each release is judged by its own sign-off
+configuration, and ``make signoff`` rebuilds and judges all four parts.
 
 Release 1.0
 -----------
@@ -234,3 +235,34 @@ and 0x524E4421) in their patches; it had expected release 1.0's and failed
 its two register cases in both copies. The bench is run by neither CI nor
 sign-off. Only that bench's file changed in the two patches: the RTL, the
 chip bench, the flow scripts and the sign-off configurations are as cut.
+
+Release 2.2
+-----------
+
+Release 2.2 (``rnc_chip_4lane_m2``) is revision 2.2, made on the release 2.1
+database with its spare cells and signed off as a part of its own
+(doc/eco.rst, Metal-only fix on release 2.1). It is not cut yet. Its
+recording sign-off run on the layout that ``make 4lane-m2-gds`` built from
+release 2.1's database of the eighth whole sign-off gave ``SIGNOFF PASS``
+(run record Release 2.2: sign-off), and every own check passed on that
+database. The one ``make signoff`` from a clean checkout that rebuilds
+release 2.1 and builds release 2.2 beside it, and the release run on a clean
+checkout, are still to run.
+
+Changes against release 2.1:
+
+- ``DIV`` rises at the end of the eighth clamped update in a row, not the
+  fourth, from a hidden count of three bits (Herblay-RNC interface,
+  Revision 2.2). Host software that reads the guard sees adaptation stop
+  four updates later.
+- ``ID`` reads 0x524E4422: base-layer release 2 in bits 7:4 and metal
+  revision 2 in bits 3:0.
+- Five spare cells are used (one ``sg13g2_sdfrbpq_1``, three
+  ``sg13g2_mux2_2`` and one ``sg13g2_a21oi_2``, in clusters 21, 42 and 43)
+  and two tie connections move. No cell is added, removed, moved or
+  resized, and the clock tree is unchanged. 580 spares are left.
+- New masks: Metal1 to Metal4 and Via1 to Via3. Every base layer, Metal5,
+  the top metals and their vias are equal to release 2.1's (run record
+  Release 2.2: mask change list).
+- Timing, drop, scan chains and clock figures are release 2.1's, and no
+  path through a new net is the worst.

@@ -287,3 +287,30 @@ reach that check.
      - 0
      - 0
      - 905,689
+   * - release 2.2: patch computed and connected on release 2.1's database, 5 spares (4lane_m2_patch.rst)
+     - 9ff86d9
+     - connected database, every register equal to revision 2.2's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 905,689
+   * - release 2.2: routing with every other net held, trial and three tries (4lane_m2_route.rst)
+     - e162cfb
+     - 23 nets routed below Metal5, held nets and Metal5 and above unchanged
+     - +0.321
+     - 0
+     - +0.050 fast
+     - 0
+     - 0 (router)
+     - 905,689
+   * - release 2.2: sign-off with --record, own checks, mask list (4lane_m2_signoff.rst, 4lane_m2_masks.rst)
+     - e162cfb
+     - sealed, filled GDS; SIGNOFF PASS, 30 passed, record written
+     - +0.321
+     - 0
+     - +0.050 fast
+     - 0
+     - 0
+     - 905,689

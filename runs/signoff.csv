@@ -35,6 +35,24 @@ rnc_chip_4lane,setup_slack_ns,0.321536
 rnc_chip_4lane,synth_cells,48174
 rnc_chip_4lane,timed_endpoints,78445
 rnc_chip_4lane,wire_length_um,3.10731e+06
+rnc_chip_4lane_m2,bench_bist_cycles,5129
+rnc_chip_4lane_m2,bench_frames_end_ns,1.95874e+07
+rnc_chip_4lane_m2,bench_frames_start_ns,2.37622e+06
+rnc_chip_4lane_m2,bench_output_latency_cycles,927
+rnc_chip_4lane_m2,bench_update_cycles,7272
+rnc_chip_4lane_m2,cell_area_um2,905689
+rnc_chip_4lane_m2,core_area_um2,2.67902e+06
+rnc_chip_4lane_m2,die_area_um2,5.58169e+06
+rnc_chip_4lane_m2,excepted_endpoints,39584
+rnc_chip_4lane_m2,exceptions,21
+rnc_chip_4lane_m2,hold_slack_ns,0.050058
+rnc_chip_4lane_m2,max_delays_ns,66.04
+rnc_chip_4lane_m2,period_ns,8.68
+rnc_chip_4lane_m2,power_mw,75.1335
+rnc_chip_4lane_m2,setup_slack_ns,0.320778
+rnc_chip_4lane_m2,synth_cells,48297
+rnc_chip_4lane_m2,timed_endpoints,78453
+rnc_chip_4lane_m2,wire_length_um,3.10866e+06
 rnc_chip_rev2,bench_bist_cycles,5129
 rnc_chip_rev2,bench_frames_end_ns,2.19227e+07
 rnc_chip_rev2,bench_frames_start_ns,2.37622e+06
