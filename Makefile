@@ -151,8 +151,10 @@ clock-report: $(CLOCK_DB)
 	exit $$status
 
 # the check must fail on the same tree held to a skew limit of 50 ps and an
-# insertion limit of 1 ns, which it does not meet, and on the registers
-# behind the gates held open in shift when they must keep 5 ns of hold.
+# insertion limit of 1 ns, which it does not meet, on a copy with delay
+# cells ahead of the tree that take every rising-edge clk pin past the
+# falling edge, and on the registers behind the gates held open in shift
+# when they must keep 5 ns of hold.
 clock-report-test: $(CLOCK_DB)
 	@mkdir -p $(BUILD)/tests
 	@log=$(BUILD)/tests/clock_report_limits.log; \
@@ -163,6 +165,16 @@ clock-report-test: $(CLOCK_DB)
 	  grep FAIL $$log; echo "clock-report failed the tree beyond its limits, as it must"; \
 	else \
 	  cat $$log; echo "clock-report failed, but not on insertion and skew"; exit 1; \
+	fi
+	BUILD_DIR=$(BUILD) FAULT_DB=$(CLOCK_DB) $(OPENROAD) tests/cases/clock_faults.tcl | grep -v '^\[INFO'
+	@log=$(BUILD)/tests/clock_report_late.log; \
+	if BUILD_DIR=$(BUILD)/tests CHECK_DB=$(BUILD)/tests/clock_faults.odb MODE=func CORNER=slow \
+	    $(OPENROAD) scripts/clock_report.tcl > $$log 2>&1; then \
+	  cat $$log; echo "clock-report passed rising-edge clk pins later than the falling edge"; exit 1; \
+	elif grep -q '^FAIL func slow clk insertion: ' $$log; then \
+	  grep FAIL $$log; echo "clock-report failed the rising-edge clk pins later than the falling edge, as it must"; \
+	else \
+	  tail -20 $$log; echo "clock-report failed, but not on insertion"; exit 1; \
 	fi
 	@log=$(BUILD)/tests/clock_report_gated.log; \
 	if BUILD_DIR=$(BUILD)/tests CHECK_DB=$(CLOCK_DB) $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)) MODE=shift CORNER=slow \
@@ -178,16 +190,20 @@ CHECKS := $(BUILD)/checks
 
 .PHONY: reset-sim reset-sim-test scan-sim scan-sim-test
 
-# control outputs known from reset in func and bist mode, RTL in four states
+# control outputs known from reset in func and bist mode, RTL in four states.
+# RESET_SRC names another copy of the sources, such as revision 2's.
+RESET_SRC ?= .
+
 reset-sim:
 	@mkdir -p $(CHECKS)
-	bash scripts/reset_sim.sh 2>&1 | grep -v 'sorry: ifnone' | tee $(CHECKS)/reset_sim.log
+	cd $(RESET_SRC) && RESET_DIR=$(abspath $(CHECKS))/reset_sim bash scripts/reset_sim.sh 2>&1 \
+	  | grep -v 'sorry: ifnone' | tee $(abspath $(CHECKS))/reset_sim.log
 
 # the check must fail when the testbench leaves the fault pin undriven.
 reset-sim-test:
 	@mkdir -p $(CHECKS)
-	@if RESET_DIR=$(CHECKS)/reset_sim_undriven RESET_DEFINES=-DUNDRIVEN_FAULT bash scripts/reset_sim.sh \
-	    > $(CHECKS)/reset_sim_undriven.log 2>&1; then \
+	@if (cd $(RESET_SRC) && RESET_DIR=$(abspath $(CHECKS))/reset_sim_undriven RESET_DEFINES=-DUNDRIVEN_FAULT \
+	    bash scripts/reset_sim.sh) > $(CHECKS)/reset_sim_undriven.log 2>&1; then \
 	  grep -v 'sorry: ifnone' $(CHECKS)/reset_sim_undriven.log; echo "reset-sim passed an undriven output"; exit 1; \
 	elif grep -q '^RESET FAIL: [0-9]' $(CHECKS)/reset_sim_undriven.log && grep -q 'fault is z' $(CHECKS)/reset_sim_undriven.log; then \
 	  grep -E '^(func|bist): [0-9]|^RESET' $(CHECKS)/reset_sim_undriven.log; echo "reset-sim failed the undriven output, as it must"; \
@@ -538,6 +554,11 @@ mutant-lockstep-test:
 	else \
 	  tail -20 $$log; echo "mutant-lockstep did not run"; exit 1; \
 	fi
+
+# the six survivors of a second draw (seed 2) on the revision 2.2 RTL are
+# compared in the same way, which adds 10 to 25 minutes on 4 cores
+LOCKSTEP_SEED2 := s2-11 s2-12 s2-14 s2-91 s2-92 s2-108
+LOCKSTEP_MUTANTS += $(LOCKSTEP_SEED2)
 
 # the whole sign-off, from a clean checkout
 signoff:

@@ -84,19 +84,41 @@ step 4lane_m2_cases make 4lane-m2-cases-check
         --early build/rnc_chip_4lane/3_place.odb
 } &
 
-# function
+# revision 2 is placed only as the ECO on release 1.0, so its early run
+# takes its synthesized netlist. Both make targets check the copy's stamp, so
+# they run one after the other.
 {
-    step function signoff_only signoff/rnc_chip.toml build/ci/function --only lock,design,bench,coverage,mutants
-    step rev2_model python3 build/rnc_chip_rev2/src/model/test_model.py
     step rev2_cases make rev2-cases-check
-    step rev2_function signoff_only signoff/rnc_chip_rev2.toml build/ci/rev2_function --only lock,design,bench,coverage
-    step 4lane_model python3 build/rnc_chip_4lane/src/model/test_model.py
-    step 4lane_function signoff_only signoff/rnc_chip_4lane.toml build/ci/4lane_function --only lock,design,bench,coverage
-    step 4lane_m2_model python3 build/rnc_chip_4lane_m2/src/model/test_model.py
-    step 4lane_m2_function signoff_only signoff/rnc_chip_4lane_m2.toml build/ci/4lane_m2_function --only lock,design,bench,coverage
+    step rev2_synth make rev2-synth
+    step rev2_early needs rev2_synth signoff_only signoff/rnc_chip_rev2.toml build/ci/rev2_early \
+        --early build/rnc_chip_rev2/1_synth.v
+} &
+
+# function of each part, mutants included, one group a part so that the
+# mutant runs of all four go side by side, on three cores each
+function_checks=lock,design,bench,coverage,mutants
+
+{
+    step function signoff_only signoff/rnc_chip.toml build/ci/function --only $function_checks -j 3
     step reset_sim make reset-sim
     step reset_sim_fault make reset-sim-test
+} &
+
+{
+    step rev2_model python3 build/rnc_chip_rev2/src/model/test_model.py
+    step rev2_function signoff_only signoff/rnc_chip_rev2.toml build/ci/rev2_function --only $function_checks -j 3
     step rev2_reset_sim bash -c "cd build/rnc_chip_rev2/src && RESET_DIR=../checks/reset_sim bash scripts/reset_sim.sh"
+} &
+
+{
+    step 4lane_model python3 build/rnc_chip_4lane/src/model/test_model.py
+    step 4lane_function signoff_only signoff/rnc_chip_4lane.toml build/ci/4lane_function --only $function_checks -j 3
+} &
+
+{
+    step 4lane_m2_model python3 build/rnc_chip_4lane_m2/src/model/test_model.py
+    step 4lane_m2_function signoff_only signoff/rnc_chip_4lane_m2.toml build/ci/4lane_m2_function \
+        --only $function_checks -j 3
 } &
 
 # periphery unit bench of every part
@@ -110,7 +132,7 @@ step 4lane_m2_cases make 4lane-m2-cases-check
 wait
 
 # summary
-steps=(lock model pad_table function rev2_src rev2_model rev2_cases rev2_function
+steps=(lock model pad_table function rev2_src rev2_model rev2_cases rev2_function rev2_synth rev2_early
     4lane_src 4lane_model 4lane_cases 4lane_pad_table 4lane_function
     4lane_m2_src 4lane_m2_model 4lane_m2_cases 4lane_m2_function
     place early floorplan floorplan_fault reset_sim reset_sim_fault scan_sim rev2_reset_sim

@@ -39,15 +39,41 @@ foreach inst [$block getInsts] {
 }
 report_wns > /dev/null
 
-# arrival of the active edge of a clock at a clock pin. A falling-edge
-# register sees its active edge half a period after the rising one.
+# delay from the clock edge that gives a clock pin its active transition,
+# the one that the pin's setup checks take. Behind an inverting stage that
+# is the falling edge of the clock.
+set active_edges {}
 proc latency {pin clock} {
-  set period [get_property $clock period]
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival > $period / 2} {
-    set arrival [expr {$arrival - $period / 2}]
+  set port [$pin liberty_port]
+  set cell [[$port cell] liberty_cell]
+  set key [$cell name]/[$port name]
+  if {![dict exists $::active_edges $key]} {
+    foreach arcs [$cell timing_arc_sets] {
+      if {[$arcs role] eq "setup" && [[$arcs from] name] eq [$port name]} {
+        dict set ::active_edges $key [[lindex [$arcs timing_arcs] 0] from_edge_name]
+      }
+    }
   }
-  return $arrival
+  if {![dict exists $::active_edges $key]} {
+    error "[get_full_name $pin]: $key has no setup check to give its active edge"
+  }
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator [dict get $::active_edges $key] max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set start [$path start_path]
+    if {[$start pin] in [$clock sources]} {
+      set value [expr {([$path arrival] - [$start arrival]) * 1e9}]
+      if {$latest eq "" || $value > $latest} {
+        set latest $value
+      }
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    error "[get_full_name $pin]: no [get_name $clock] path to its active edge"
+  }
+  return $latest
 }
 
 # every register and sram clock pin, by clock

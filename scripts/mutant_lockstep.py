@@ -57,6 +57,34 @@ LANE_MEMORIES = [f"{sram}.u_macro.i_SRAM_1P_behavioral_bm_bist.memory" for sram 
 MEMORY_WORDS = 512
 MEMORY_INTERVAL = 997
 
+# the survivors of a second draw (--seed 2) on the revision 2.2 RTL, numbered
+# as in that draw. A lane is a number, "last" (lane 3 in that draw) or "all".
+# Skipped names are what the mutation itself changes and nothing reads, and
+# "signals" adds registers outside the lanes.
+MUTANTS.update({
+    "s2-11": {
+        "change": "lane 0 coefficient macro read enable held high in writes",
+        "lane": 0,
+        "skipped": ["u_coef.rdata", "u_coef.u_macro.i_SRAM_1P_behavioral_bm_bist.read_data",
+                     "coef_operand", "sum_q", "carry_q", "product", "host_rdata"],
+    },
+    "s2-12": {
+        "change": "lane 1 coefficient collar BIST address bit 4 inverted",
+        "lane": 1,
+        "skipped": ["u_coef.rdata", "u_coef.u_macro.i_SRAM_1P_behavioral_bm_bist.read_data",
+                     "u_coef.u_collar.bist_fail", "coef_operand", "host_rdata"],
+        "skipped_memories": ["u_coef"],
+    },
+    "s2-14": {
+        "change": "second stage of the speaker word toggle synchronizer never reset",
+        "signals": ["u_core.u_tdm.tx_copied", "u_core.u_tdm.send_words"],
+    },
+    "s2-91": {"change": "last lane pipeline busy flag ignoring slots 0 and 1", "lane": "last", "skipped": ["pipe_busy"]},
+    "s2-92": {"change": "sequencer lane work held high, every lane clock gate open", "lane": "all",
+              "skipped": ["u_core.u_seq.lane_clk_en"]},
+    "s2-108": {"change": "lane 0 clock gate enable held high", "lane": 0},
+})
+
 KIT_MODELS = [
     "sg13g2_io/verilog/sg13g2_io.v",
     "sg13g2_stdcell/verilog/sg13g2_udp.v",
@@ -74,7 +102,18 @@ STARTS = {0: "zeros", 1: "ones"}
 RUN_TIMEOUT = 1800
 
 
-def lockstep_top(mutant):
+def mutant_lanes(mutant, lane_count):
+    lane = mutant.get("lane")
+    if lane is None:
+        return []
+    if lane == "all":
+        return list(range(lane_count))
+    if lane == "last":
+        return [lane_count - 1]
+    return [lane]
+
+
+def lockstep_top(mutant, lane_count):
     lines = [
         "module lockstep;",
         "  timeunit 1ns;",
@@ -107,13 +146,15 @@ def lockstep_top(mutant):
     ports = [f"    .{name:<11} (bench.{name})" for name in inputs] + [f"    .{name:<11} ({name})" for name in PINS]
     lines += [",\n".join(ports), "  );", ""]
 
-    signals = list(CORE_SIGNALS)
+    skipped = set(mutant.get("skipped", []))
+    skipped_memories = mutant.get("skipped_memories", [])
+    signals = [name for name in CORE_SIGNALS + mutant.get("signals", []) if name not in skipped]
     memories = []
-    if "lane" in mutant:
-        lane = f"u_core.g_lane[{mutant['lane']}].u_lane"
-        skipped = set(mutant.get("skipped", []))
+    for index in mutant_lanes(mutant, lane_count):
+        lane = f"u_core.g_lane[{index}].u_lane"
         signals += [f"{lane}.{name}" for name in LANE_REGISTERS if name not in skipped]
-        memories = [f"{lane}.{name}" for name in LANE_MEMORIES]
+        memories += [f"{lane}.{name}" for name in LANE_MEMORIES
+                     if not any(name.startswith(f"{macro}.") for macro in skipped_memories)]
 
     lines += [
         "  longint compares = 0;",
@@ -238,7 +279,9 @@ def check_mutant(number, options, design, kit):
     design_files = [ROOT / name for name in design["files"]]
     bench_files = [ROOT / name for name in design["bench"]["files"]]
 
-    (folder / "lockstep.sv").write_text(lockstep_top(mutant))
+    core = (ROOT / "rtl" / "rnc_core.sv").read_text()
+    lane_count = int(re.search(r"parameter\s+int\s+N_LANES\s*=\s*(\d+)", core).group(1))
+    (folder / "lockstep.sv").write_text(lockstep_top(mutant, lane_count))
     if not verilate("lockstep", design_files + mutant_files + bench_files + [folder / "lockstep.sv"],
                     folder / "obj", folder / "build.log", options.jobs, kit):
         return False, f"build failed, see {folder / 'build.log'}", details
@@ -314,7 +357,8 @@ def check_mutant(number, options, design, kit):
 
 def main():
     parser = argparse.ArgumentParser(description="mutants of the RTL in lockstep with the design through the chip bench")
-    parser.add_argument("mutants", nargs="+", choices=sorted(MUTANTS, key=int))
+    order = sorted(MUTANTS, key=lambda name: (name.startswith("s2-"), int(name.split("-")[-1])))
+    parser.add_argument("mutants", nargs="+", choices=order)
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "mutants")
     parser.add_argument("--jobs", type=int, default=4)
     options = parser.parse_args()

@@ -150,7 +150,7 @@ elif wanted rnc_chip_rev2; then
     export SCAN_DIR=$rev2/checks/scan_sim
     step rev2_scan_sim env BUILD_DIR=$rev2 make -o $rev2_db scan-sim-test BUILD=$rev2 SCAN_DB=$rev2_db
     unset SCAN_DIR
-    step rev2_reset_sim bash -c "cd $rev2/src && RESET_DIR=../checks/reset_sim bash scripts/reset_sim.sh 2>&1 | grep -v 'sorry: ifnone'"
+    step rev2_reset_sim make reset-sim reset-sim-test BUILD=$rev2 RESET_SRC=$rev2/src
     step rev2_clock_report env BUILD_DIR=$rev2 make -o $rev2_db clock-report clock-report-test BUILD=$rev2 CLOCK_DB=$rev2_db CLOCK_SPEF=$rev2_spef
     step rev2_chains env BUILD_DIR=$rev2 make -o $rev2_db check-chains check-chains-test BUILD=$rev2 CHAIN_DB=$rev2_db
     step rev2_sram_hold env BUILD_DIR=$rev2 make -o $rev2_db sram-hold BUILD=$rev2 HOLD_DB=$rev2_db HOLD_SPEF=$rev2_spef

@@ -75,7 +75,7 @@
     end
   endtask
 
-  // a stuck cell in a lane macro, then in the two-port macro, then none
+  // a stuck cell in a lane macro, then in the two-port macro, a coupling fault in a lane macro, then none
   task automatic run_bist_fault();
     longint cycles;
 
@@ -95,7 +95,15 @@
     rnc_tb_fault::value = 1'b0;
     bist_pass("lattice state macro, word 434 bit 30 stuck at 0", 1'b1, 1'b1, cycles);
 
-    // the fail flag must not outlive the next reset
+    // March C- finds it only if its fourth element runs down the addresses, from the aggressor to the victim
     rnc_tb_fault::scope = "";
+    rnc_tb_fault::coupling_scope = "g_lane[2].u_lane.u_hist";
+    rnc_tb_fault::aggressor = 300;
+    rnc_tb_fault::word = 100;
+    rnc_tb_fault::position = 7;
+    bist_pass("lane 2 history macro, bit 7 of word 300 rising sets bit 7 of word 100", 1'b0, 1'b1, cycles);
+
+    // the fail flag must not outlive the next reset
+    rnc_tb_fault::coupling_scope = "";
     bist_pass("no stuck cell", 1'b0, 1'b0, cycles);
   endtask

@@ -76,6 +76,27 @@
     note($sformatf("rst_n released at bit positions %0d, %0d and on to 48 of a read, phase %0.2f", first, first + 2, phase));
   endtask
 
+  // a read of ID at 1 MHz stops after its 17th bit, whose falling edge drives the second data bit, a one, on
+  // spi_miso. rst_n falls 100 ns later with spi_csn still low, and the pin checks want spi_miso low.
+  task automatic r1_read_cut();
+    logic [63:0] rx;
+    logic [31:0] value;
+    spi_half = 500.0;
+    fork
+      spi_shift(17, {16'h0, 8'h80, 40'h0} >> 31, rx);
+      begin
+        #(34.0 * spi_half + 100.0);
+        pulse_reset();
+      end
+    join
+    spi_half = 50.0;
+    check(rx[0] === 1'b0, "read cut by rst_n: first data bit of ID");
+    value = junk() & 32'h0F01FFFF;
+    spi_write(REG_MU0 + 7'd2, value);
+    reg_expect(REG_MU0 + 7'd2, value, "read cut by rst_n: next write and read");
+    note("rst_n while spi_miso is high in a read checked");
+  endtask
+
   // spi_csn high ends any transaction; only a write's 32nd data bit commits it
   task automatic csn_checks();
     logic [63:0] rx;
@@ -246,6 +267,34 @@
     reg_expect(REG_FRAMES, 32'h1, {what, ": one update after the soft reset"});
   endtask
 
+  // soft reset whose clear meets the last bit of slot 'slot' in the first frame after a gap in tdm_fsync. The
+  // port is not locked to that frame, so it hands no word to the core and STATUS.DROP stays clear.
+  task automatic unlocked_clear(input int slot);
+    int          frame;
+    logic [63:0] rx;
+    logic [31:0] status;
+    string       what;
+    what = $sformatf("soft reset over slot %0d before the lock", slot);
+
+    hub_auto = 1'b0;
+    wait_frame_done(hub_started - 1);
+    #(4.0 * bclk_half);
+    spi_read(REG_STATUS, status);
+    check(status[ST_SYNC] && !status[ST_LOCK], $sformatf("%s: STATUS 0x%08h, want SYNC without LOCK", what, status));
+
+    hub_auto = 1'b1;
+    frame_after($realtime, frame);
+    wait_until(hub_e0_time[frame] + BCLK_PERIOD * (32 * slot + 27) - spi_half * 79.0, {what, ": soft reset write"});
+    spi_shift(40, {24'h0, 8'h01, 32'h0000_0008}, rx);
+    wait_clear_done(what);
+    spi_read(REG_STATUS, status);
+    check(!status[ST_DROP] && !status[ST_CLR], $sformatf("%s: STATUS 0x%08h, want no DROP", what, status));
+
+    wait_edge(frame + 1, 8);
+    spi_read(REG_STATUS, status);
+    check(status[ST_LOCK] && !status[ST_DROP], $sformatf("%s: STATUS 0x%08h once the lock is confirmed", what, status));
+  endtask
+
   task automatic run_resets();
     longint latency;
 
@@ -261,6 +310,7 @@
     r1_first_access(50.0, "R1 at 10 MHz again");
     r1_read_sweep(run_seed % 2 == 1 ? 0 : 1, 0.25);
     r1_read_sweep(run_seed % 2 == 1 ? 1 : 0, 0.75);
+    r1_read_cut();
     csn_checks();
 
     // rst_n in the cycles of the slot 0 word crossing, even cycles on odd seeds and odd ones on even seeds
@@ -298,4 +348,7 @@
       soft_reset_point(1'(point), 1'b1, 191 + 16, delta,
                        $sformatf("soft reset %0d cycles from the speaker word handover", delta + 900 - int'(latency)));
     end
+
+    // slot 0 on odd seeds, slot 5 on even ones
+    unlocked_clear((run_seed % 2 == 1) ? 0 : 5);
   endtask

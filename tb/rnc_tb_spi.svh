@@ -387,6 +387,25 @@
     note("frames with adaptation, host accesses during updates and busy refusal checked");
   endtask
 
+  // four updates leave backward errors in the histories, which the clear of the next soft reset must remove
+  // before the adapting frames. The hub then stops, so the port unlocks.
+  task automatic spi_history_fill();
+    int          index;
+    logic [31:0] status;
+
+    spi_write(REG_CTRL, CTRL_EN | CTRL_RESET);
+    void'(push_frame(tb_frame::blank_frame()));
+    for (int f = 0; f < 4; f++) begin
+      index = push_frame(tb_frame::random_frame());
+    end
+    wait_frame_done(index);
+    reg_expect(REG_FRAMES, 32'h4, "FRAMES after the updates ahead of the soft reset");
+    #(4.0 * bclk_half);
+    spi_read(REG_STATUS, status);
+    check(status[ST_SYNC] && !status[ST_LOCK], $sformatf("STATUS 0x%08h once the hub stops, want SYNC without LOCK",
+                                                         status));
+  endtask
+
   task automatic run_spi();
     logic [31:0] data;
 
@@ -414,6 +433,7 @@
 
     spi_irq_checks();
     spi_memory_checks();
+    spi_history_fill();
     spi_soft_reset_checks();
     spi_frame_checks();
   endtask

@@ -47,10 +47,19 @@ module SRAM_1P_behavioral_bm_bist #(
     return word;
   endfunction
 
+  function automatic bit raises_aggressor(input logic [P_ADDR_WIDTH-1:0] at, input logic [P_DATA_WIDTH-1:0] old_word,
+                                          input logic [P_DATA_WIDTH-1:0] new_word);
+    return at == rnc_tb_fault::aggressor && rnc_tb_fault::couples(path)
+           && old_word[rnc_tb_fault::position] === 1'b0 && new_word[rnc_tb_fault::position] === 1'b1;
+  endfunction
+
   // write with bit mask and write-through, else read
   always @(posedge clock) begin
     if (enable == 1'b1 && write == 1'b1) begin
       memory[address] <= stuck(address, (memory[address] & ~mask) | (data & mask));
+      if (raises_aggressor(address, memory[address], (memory[address] & ~mask) | (data & mask))) begin
+        memory[rnc_tb_fault::word][rnc_tb_fault::position] <= 1'b1;
+      end
       if (read == 1'b1) begin
         read_data <= stuck(address, (memory[address] & ~mask) | (data & mask));
       end
