@@ -7,19 +7,22 @@ REV2_COPY := rtl tb model flow scripts tests constraints design.json
 
 .PHONY: rev2-src rev2-synth rev2-route rev2-eco rev2-finish rev2-gds rev2-cases rev2-cases-check
 
-# the patched sources, in a copy
+# the patched sources, in a copy. eco/rev2.patch is revision 2 as release
+# 1.1 and the derivative have it, and eco/rev2_lshift.patch makes release 1.2.
+REV2_PATCHES := eco/rev2.patch eco/rev2_lshift.patch
+
 rev2-src: $(REV2)/src.done
 
 $(REV2_STAMPS)/src: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum eco/rev2.patch $$(find $(REV2_COPY) -type f | sort); } > $@.new
+	@{ sha256sum $(REV2_PATCHES) $$(find $(REV2_COPY) -type f | sort); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(REV2)/src.done: $(REV2_STAMPS)/src
 	rm -rf $(REV2_SRC) $@
 	mkdir -p $(REV2_SRC)
 	cp -r $(REV2_COPY) $(REV2_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(REV2_SRC) < eco/rev2.patch
+	for file in $(REV2_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(REV2_SRC) < $$file || exit 1; done
 	touch $@
 
 # the revision 2 vectors come from the patched model

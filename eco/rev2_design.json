@@ -65,7 +65,8 @@
       "+test=bist_fault",
       "+test=numerics",
       "+test=errors",
-      "+test=divergence"
+      "+test=divergence",
+      "+test=ctrl_edge"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3,30 +3,29 @@ Release 2.2: routing with the upper layers held
 
 Release 2.2 routes the nets that the metal-only patch changed on the
 release 2.1 database (``build/rnc_chip_4lane_m2/5_1_connect.odb``, record
-Release 2.2: patch). Nineteen nets changed their pins, four of them new
-(``eco_m2_1`` to ``eco_m2_4``) and one renamed
-(``u_core.u_csr.div_count[2]``, the spare flop's output). Thirteen of them
-still had their release 2.1 wires, which the routing removes. None had
-wiring on Metal5 or above. ``make 4lane-m2-route`` routes them,
-``4lane-m2-finish`` writes the final views and ``4lane-m2-gds`` the sealed
-and filled GDS (derivative/m2/layout.mk).
+Release 2.2: patch). 53 nets changed their pins, 11 of them new
+(``eco_m2_1`` to ``eco_m2_11``) and five renamed (the spare flops' outputs
+``u_core.u_csr.div_count[2]`` and ``u_core.u_lattice.lshift[0]`` to
+``[3]``). Forty of them still had their release 2.1 wires, which the routing
+removes. None had wiring on Metal5 or above. ``make 4lane-m2-route`` routes
+them, ``4lane-m2-finish`` writes the final views and ``4lane-m2-gds`` the
+sealed and filled GDS (derivative/m2/layout.mk).
 
 Method
 ------
 
 The router moves neighbouring wires, so every other net is held. The
 patched database is written as a DEF with the changed nets open
-(``route_open.tcl``), and ``wires.py hold`` moves every other net, 58,050
-of them with 882,015 shapes, into the special nets, each segment, patch and
-via drawn as a special wire of the same shape. A separate session reads
-that DEF, routes the open nets on Metal2 to Metal4 with the release's layer
-adjustments (global route, then detailed route with 64 iterations and seed
-1 on 6 threads), and writes its DEF (``route.tcl``). ``splice.tcl`` then
-reads the patched database, removes the wires of the routed nets and
-encodes theirs from that DEF as the DEF reader does, and
-``wires.py compare`` holds the result against release 2.1's DEF: every held
-net's shapes by layer, the supply wiring, and every shape on Metal5 and
-above.
+(``route_open.tcl``), and ``wires.py hold`` moves every other net, about
+58,000 of them, into the special nets, each segment, patch and via drawn as
+a special wire of the same shape. A separate session reads that DEF, routes
+the open nets on Metal2 to Metal4 with the release's layer adjustments
+(global route, then detailed route with 64 iterations and seed 1 on 6
+threads), and writes its DEF (``route.tcl``). ``splice.tcl`` then reads the
+patched database, removes the wires of the routed nets and encodes theirs
+from that DEF as the DEF reader does, and ``wires.py compare`` holds the
+result against release 2.1's DEF: every held net's shapes by layer, the
+supply wiring, and every shape on Metal5 and above.
 
 A held wire that runs over a spare cell's output pin leaves that pin no
 access, and the router cannot clear such a short. ``route.sh`` therefore
@@ -39,55 +38,60 @@ Attempts
 
 The first routing session of the trial stopped at once on
 ``[ERROR DRT-0510] -top_routing_layer is deprecated``, and the layers are
-now set by ``set_routing_layers`` ahead of the global route. The first try
-on the patch stopped in the hold step with ``FAIL 1 nets change their
-pins but are not listed as changed: scan_chain_0_51174``: the spare flop's
-output net is renamed ``u_core.u_csr.div_count[2]``, so a net of release
-2.1 that is gone and whose pins all lie on a changed net is now taken as
-renamed.
-
-A trial patch on a copy of release 2.1 (a spare inverter of cluster 21 on
-``u_core.u_csr.div``, its output to the cluster's mux select, the mux
-between the spare flop's output and a tie, the flop's data from the mux, 6
-nets) routed in one session of 2 min 8 s once the other nets were held,
-but the detailed route ended with two shorts::
+now set by ``set_routing_layers`` ahead of the global route. A trial patch
+on a copy of release 2.1 (a spare inverter of cluster 21 on
+``u_core.u_csr.div``, its output to the cluster's mux select) routed once
+the other nets were held, but the detailed route ended with two shorts::
 
     violation type: Short
         srcs: net:u_core.rd_data\[16\] net:h4_trial_d
         bbox = (912.8600, 881.8550) - (913.0600, 882.1450) on Layer Metal2
 
-``u_core.rd_data[16]`` runs on Metal2 at x = 912.96 um straight over the
-X pin of ``spare_21_mux`` (912.78 to 913.33 um), so every via to that pin
-touches it. Metal1 as a routing layer did not help, since the pin's access
-points are vias. This led to the rounds above, and the trial routed clean
-after releasing ``u_core.rd_data[16]`` and ``_12677_``.
+``u_core.rd_data[16]`` runs on Metal2 straight over the X pin of
+``spare_21_mux``, so every via to that pin touches it. This led to the
+rounds above. Routed on Metal1 too, a new net crossed a Metal1 supply rail
+(``srcs: net:VDD net:eco_m2_4``), so Metal1 is left to pin access as in the
+release's own routing.
 
-On the patch the first rounds also routed on Metal1. The router then
-ran a new net across a Metal1 supply rail::
+The first patch with the ``CTRL.LSHIFT`` samples moved the load of
+``forget_shift[1]`` off ``_00280_``, the register of ``CTRL.LSHIFT`` bit 1,
+and the hold step stopped::
 
-    violation type: Short
-        srcs: net:VDD net:eco_m2_4
-        bbox = (739.1200, 736.8800) - (739.2800, 737.3200) on Layer Metal1
+    _00280_: pins 5 -> 4, base wiring Metal2 6 Metal3 8 Metal4 7 Metal5 1 Via1 5 Via2 5 Via3 7 Via4 2
+    FAIL changed net _00280_ has wiring on Metal5 Via4 in .../base.def; routed again on Metal1 to Metal4 it would change those masks
 
-Clearing it took the release of the held signal nets within 2 um of the
-short, and the routing finished clean in three rounds with 11 nets
-released, 2,528 um of wire and 292 vias. With Metal1 left to pin access, as
-in the release's own routing, no supply short appeared and 4 nets were
-released.
+The patch stage now keeps the pins of every net wired on Metal5 and stops
+if it would change one, and ``forget_shift[1]`` takes its sample at its own
+D pin.
+
+The next patch gave each sample mux its select from the nearest net of the
+accept enable's buffer tree. It routed clean, but the slow corner failed
+setup in ``func`` and ``bist``::
+
+    func slow: setup -0.477 ns (tns -4.276), hold 0.186 ns (tns 0.000)
+    func slow setup through routed nets: -0.477 ns at _13245_, the worst path of the design (-0.477 ns)
+
+The tree is the end of the design's worst path (``u_seq.state[0]`` to
+``ref_stage[33]``, +0.322 ns in release 2.1). Two muxes loaded the gate that
+computes the enable (``_48025_``, 0.070 pF, 0.936 ns) and one a leaf of
+the worst path's branch 300 um away, so ``x_ref`` registers and the sample
+of bit 0 missed by up to 0.477 ns. The
+muxes now take the enable through ``spare_42_buf``, fed from ``net11577``,
+a branch two buffers down that leaves the worst path's branch alone.
 
 Rounds
 ------
 
 Global route of the first round, judged before the detailed route::
 
-    [INFO GRT-0018] Total wirelength: 2030 um
-    [INFO GRT-0014] Routed nets: 16
-    Metal2          283693           100            0.04%             0 /  0 /  0
-    Metal3          487467           126            0.03%             0 /  0 /  0
-    Metal4          698157             0            0.00%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 8560 um
+    [INFO GRT-0014] Routed nets: 45
+    Metal2     Vertical       864383        283693          67.18%
+    Metal3     Horizontal    1022522        487467          52.33%
+    Metal4     Vertical       869933        698157          19.75%
 
-Three changed nets keep a single pin (``spare_21_high`` and two tie nets
-of the revision field) and need no route.
+Eight changed nets keep a single pin (five spare tie nets, two tie nets of
+the revision field and ``_01743_``) and need no route.
 
 .. list-table::
    :header-rows: 1
@@ -100,67 +104,72 @@ of the revision field) and need no route.
      - vias
      - time (s)
    * - 1
-     - 19
-     - 6 (shorts on the outputs of ``spare_21_mux``, ``spare_42_mux``, ``spare_43_mux``)
-     - ``u_core.rd_data[16]``, ``u_core.u_csr.status_word[3]``, ``_30104_``
-     - 1,700
-     - 165
-     - 417
+     - 53
+     - 14 (shorts on spare outputs)
+     - 8
+     - 7,474
+     - 618
+     - 685
    * - 2
-     - 22
+     - 61
      - 1
-     - ``_12677_``
-     - 2,100
-     - 223
-     - 193
+     - 1
+     - 8,070
+     - 699
+     - 168
    * - 3
-     - 23
+     - 62
      - 0
      - none
-     - 2,120
-     - 230
-     - 70
+     - 8,074
+     - 701
+     - 92
 
-The last round's router lines::
+The nine released nets are ``_12677_``, ``_16310_``, ``_30104_``,
+``net16396``, ``u_core.rd_data[16]``, ``u_core.u_csr.status_word[3]``,
+``u_core.u_seq.map_error[2]``, ``u_core.u_seq.ref_stage[34]`` and
+``clknet_5_8__leaf_u_core.g_lane[3].lane_clk_tile_1_1``, a leaf net of
+lane 3's clock beside ``spare_51_mux``. It keeps its driver and sinks, so
+the clock tree's cells and sinks are unchanged. The last round's router
+lines::
 
     [INFO DRT-0199]   Number of violations = 0.
-    Total wire length on LAYER Metal2 = 726 um.
-    Total wire length on LAYER Metal3 = 1112 um.
-    Total wire length on LAYER Metal4 = 281 um.
-    Total number of vias = 230.
+    Total wire length on LAYER Metal2 = 2193 um.
+    Total wire length on LAYER Metal3 = 3756 um.
+    Total wire length on LAYER Metal4 = 2123 um.
+    Total number of vias = 701.
     routing violations: 0, held nets in them: 0
 
 The splice and the hold check::
 
-    nets spliced: 23 (4 released), wire length 2120.4 um, vias 230
+    nets spliced: 62 (9 released), wire length 8074.4 um, vias 701
     [INFO ANT-0002] Found 0 net violations.
     layer        held, base    held, new  routed, base  routed, new
-    Via1             196480       196480            84           87
-    Metal2           308719       308719           149          193
-    Via2             179717       179717            73          120
-    Metal3           138807       138807            58          107
-    Via3              24960        24960             5           23
-    Metal4            20211        20211             3           14
+    Via1             196318       196318           246          253
+    Metal2           308500       308500           368          561
+    Via2             179552       179552           238          377
+    Metal3           138665       138665           200          345
+    Via3              24937        24937            28           71
+    Metal4            20195        20195            19           50
     Via4               7400         7400             0            0
     Metal5             5600         5600             0            0
-    held nets: 58046, with other wiring: 0; routed again: 19 changed, 4 released
+    held nets: 58014, with other wiring: 0; routed again: 53 changed, 9 released
     shapes on Metal5 and above, supply wiring included: 40915 in the base, 40915 in the new design
     PASS hold: held nets and every shape on Metal5 and above as in the base
 
-The whole stage took 11 to 12 min, of which the three routing sessions
-took 10 min. A second run from the same inputs wrote a byte-identical
-database, so make went no further.
-``make 4lane-m2-route-test`` shows the hold check failing on copies of the
-routed DEF with one held segment moved by a track, a Metal5 wire added to
-``_12754_`` and one cell moved.
+The whole stage took 16 min on a machine shared with other runs, of which
+the three routing sessions took 15 min. ``make 4lane-m2-route-test`` shows
+the hold check failing on copies of the routed DEF with one held segment
+moved by a track, a Metal5 wire added to ``_00279_`` and one cell moved.
 
 Timing
 ------
 
 The routed database was extracted by the release's ``flow/extract.tcl``
-and reported one mode and corner a session (``report.tcl``, 20 to 30 s
-each), with the same script run on release 2.1's final database and its
-extraction for the base column. Slack in ns:
+and reported one mode and corner a session (``report.tcl``). Release 2.1's
+slow ``func`` column comes from the same report on its final database and
+extraction, and its other columns are those of that database in the first
+release 2.2 record. Slack in ns:
 
 .. list-table::
    :header-rows: 1
@@ -173,75 +182,74 @@ extraction for the base column. Slack in ns:
      - worst through routed nets, setup / hold
    * - func slow
      - +0.322
-     - +0.321
+     - +0.311
      - +0.186
      - +0.186
-     - +1.436 / +0.621
+     - +0.851 / +0.542
    * - func fast
      - +3.460
      - +3.460
      - +0.050
      - +0.050
-     - +5.683 / +0.212
+     - +5.675 / +0.173
    * - bist slow
      - +0.322
-     - +0.321
+     - +0.311
      - +0.186
      - +0.186
-     - +1.436 / +0.621
+     - +0.851 / +0.542
    * - bist fast
      - +3.195
      - +3.195
      - +0.050
      - +0.050
-     - +5.683 / +0.212
+     - +5.675 / +0.173
    * - capture slow
      - +3.212
-     - +3.212
+     - +3.210
      - +0.186
      - +0.186
-     - +3.853 / +0.621
+     - +3.520 / +0.542
    * - capture fast
      - +6.614
-     - +6.615
+     - +6.614
      - +0.050
      - +0.050
-     - +6.855 / +0.212
+     - +6.706 / +0.173
    * - shift slow
      - +3.212
-     - +3.212
+     - +3.210
      - +0.186
      - +0.186
-     - +3.853 / +0.622
+     - +3.520 / +0.542
    * - shift fast
      - +6.614
-     - +6.615
+     - +6.614
      - +0.050
      - +0.050
-     - +6.855 / +0.212
+     - +6.706 / +0.173
 
-No path through a routed net is the worst of its mode. The worst setup
-path through them starts on the released net ``_30104_`` (+1.448 ns in
-release 2.1), and the worst hold paths are those of the released
-``u_core.rd_data[16]`` (+0.604 ns at the slow corner before). Of the new
-paths, the spare flop's data (``eco_m2_1``) has +5.118 ns of setup and
-+0.423 ns of hold at the fast corner, and the count bit's own output
-(``div_count[2]``) +0.263 ns of hold, so no hold path needs delay cells.
-The worst path of the design, 1 ps slower at the slow corner, passes
-through no routed net.
+No path through a routed net is the worst of its mode. The worst setup path
+through them runs through ``net11577`` and the sample buffer to a sample
+flop (+0.851 ns), and the worst hold path is that of the released
+``u_core.u_seq.ref_stage[34]``. The worst path of the design is release
+2.1's (``u_seq.state[0]`` to ``ref_stage[33]``) and passes through no
+routed net. It is 11 ps slower, from coupling on its nets
+(``_47595_`` 0.033 to 0.034 pF), so no hold or setup path needs delay
+cells.
 
 Final views and GDS
 -------------------
 
 ``finish.tcl`` writes the routed database as it stands (the fill cells of
 release 2.1 stay, no cell is added, ``check_placement`` clean), its DEF,
-both netlists and the typical extraction, in 26 s. The DEF is streamed by
-the release's ``flow/stream.py`` (12 s, 408,787 signal vias against
-408,736) and ``fill.py`` adds release 2.1's seal ring and fill (95 s). The
-fill of Activ, GatPoly, Metal5, TopMetal1 and TopMetal2 is copied as placed.
-On Metal1 to Metal4 every release 2.1 square within 0.42 um of added
-wiring is dropped, and the pockets that the dropped squares and removed
-wires leave are filled again by the passes of the release's fill script:
+both netlists and the typical extraction, in 18 s. The DEF is streamed by
+the release's ``flow/stream.py`` (9 s, 408,908 signal vias) and ``fill.py``
+adds release 2.1's seal ring and fill (85 s). The fill of Activ, GatPoly,
+Metal5, TopMetal1 and TopMetal2 is copied as placed. On Metal1 to Metal4
+every release 2.1 square within 0.42 um of added wiring is dropped, and the
+pockets that the dropped squares and removed wires leave are filled again
+by the passes of the release's fill script:
 
 .. list-table::
    :header-rows: 1
@@ -251,55 +259,41 @@ wires leave are filled again by the passes of the release's fill script:
      - dropped
      - added
      - changed wiring (um2)
-     - density in the 5 um window, 2.1 / 2.2
+     - density in the changed window, 2.1 / 2.2
    * - Metal1
      - 93,727
      - 0
      - 0
-     - 1.5
-     - 32.1% / 32.1%
+     - 3.9
+     - 33.8% / 33.8%
    * - Metal2
      - 240,747
-     - 127
-     - 64
-     - 161.2
-     - 27.9% / 26.5%
+     - 463
+     - 247
+     - 479.5
+     - 27.4% / 25.7%
    * - Metal3
      - 264,350
-     - 293
-     - 108
-     - 239.9
-     - 31.1% / 29.1%
+     - 1,102
+     - 448
+     - 792.4
+     - 32.4% / 29.9%
    * - Metal4
      - 179,888
-     - 55
-     - 61
-     - 64.2
-     - 30.5% / 25.7%
-
-The fill lost 192 um2 on Metal2, 355 um2 on Metal3 and 237 um2 on Metal4,
-at most 0.06% of one of the kit's 800 x 800 um density windows.
-
-The kit's DRC deck, density aside, ran on a clip of the changed region
-with 10 um of margin (``make 4lane-m2-drc-clip``, 238 x 228 um) in release
-2.1 and in release 2.2 (about 6 min each). The clip's own edges give the
-same markers in both::
-
-    markers: 1525 in the base clip, 1525 in the new clip, 0 gone
-    PASS drc_clip: no marker of the new clip that the base clip lacks
-
-With a Metal2 square placed 0.1 um beside the new wiring the comparison
-fails (``make 4lane-m2-drc-clip-test``)::
-
-    FAIL drc_clip: 3 markers only in the new clip: M2.b 2, M2.d 1
+     - 310
+     - 111
+     - 528.9
+     - 25.5% / 23.5%
 
 Open
 ----
 
-- The whole GDS, LVS, antennas, the frozen layers and the mask list are
-  judged by sign-off (Release 2.2: sign-off), not by this stage. The four released nets are
-  routed again on Metal2 to Metal4 and count among the nets whose wiring
-  changed.
-- The extraction runs the release's script, which sets its session to 8
-  threads from the release's settings. Extraction ran on one thread (22 s,
-  user time equal to wall time).
+- The whole GDS, LVS, antennas and DRC are judged by sign-off, not by this
+  stage, and the clip DRC (``make 4lane-m2-drc-clip``) was not run on this
+  layout. Its clip would now span the changed region from the south of
+  ``csr`` to the lattice engine.
+- The own clock report (``make clock-report`` in the copy, on
+  ``6_final.odb`` and its extraction) passed every case with release 2.1's
+  figures despite the rerouted lane 3 leaf: ``clk`` insertion 3.182 ns,
+  skew 0.392 ns in ``func`` and 0.501 ns in ``shift`` and ``capture`` at
+  the slow corner.

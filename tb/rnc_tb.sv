@@ -57,6 +57,7 @@ module rnc_tb;
   `include "rnc_tb_cases.svh"
   `include "rnc_tb_workload.svh"
   `include "rnc_tb_spi.svh"
+  `include "rnc_tb_ctrl_edge.svh"
   `include "rnc_tb_resets.svh"
   `include "rnc_tb_bist.svh"
   `include "rnc_tb_numerics.svh"
@@ -78,6 +79,7 @@ module rnc_tb;
     case (test_name)
       "workload": run_workload();
       "spi":      run_spi();
+      "ctrl_edge": run_ctrl_edge();
       "resets":   run_resets();
       "bist":     run_bist();
       "bist_fault": run_bist_fault();
