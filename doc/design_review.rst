@@ -450,6 +450,6 @@ The covering runs of release 2.2 gave the following (run records Release
    * - M4
      - The connect stage lifts and restores the mark on each edited cell and tie net. The spare check passes with the list of used spares and fails its fault cases.
    * - M5
-     - ``nets_rerouted`` is bounded at 30, and 23 nets were routed again.
+     - ``nets_rerouted`` is bounded at 80, and 62 nets were routed again (66 as sign-off counts them, with the renamed spare outputs under both names).
    * - M6
      - ``make 4lane-m2-synth`` writes ``build/rnc_chip_4lane_m2/1_synth.v``, and sign-off's ``equiv`` and ``size`` pass.

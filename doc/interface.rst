@@ -262,24 +262,35 @@ bits, and the lower 8 bits are ignored.
 so the hub samples it at E(j) together with its own inputs. The board budget
 is 220 ns of input delay and 240 ns of output delay against the pin.
 
+``clk`` runs at 115.2 MHz, at which the bit positions of this document are
+given. Every other rule holds down to 40 MHz. Below that, as on a tester, an
+update can outlast a frame (see Requests that meet), and which speaker words
+the port sends is free.
+
 Frame lock
 ~~~~~~~~~~
 
 After ``rst_n`` the port is unlocked. It locks when ``tdm_fsync`` is seen
 high at two edges exactly 512 edges apart, and words are handed to the core
 only while it is locked, starting with the frame whose E(0) confirmed the
-lock. While locked, ``tdm_fsync`` high at any other edge, or low at an
-expected E(0), unlocks the port and sets ``STATUS.SYNC``. The port then
-counts from the new ``tdm_fsync`` and locks again as above.
+lock. While unlocked, every ``tdm_fsync`` restarts the count, so the port
+locks at a ``tdm_fsync`` exactly 512 edges after the previous one. While
+locked, ``tdm_fsync`` high at any other edge, or low at an expected E(0),
+unlocks the port and sets ``STATUS.SYNC``. The bit launched at the edge of an
+unexpected ``tdm_fsync`` is free, and from the next edge ``tdm_dout`` is low
+until the port locks again. The port then counts from the new ``tdm_fsync``
+and locks again as above.
 
 Word transfer and frame start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At E(32 i + 31) of slot ``i`` = 0 to 5 the port hands the core the slot
 number, the reference of slot ``i`` and the microphone of slot ``i`` (zero
-for slots 4 and 5). The core accepts the words of one frame in slot order.
-After any core reset, after the memory clear, after a loss of lock and after
-any word out of order, it discards words until slot 0. An update starts when
+for slots 4 and 5). A word whose last bit is sampled with an unexpected
+``tdm_fsync`` is not handed over. The core accepts the words of one frame in
+slot order. After any core reset, after the memory clear, after a loss of
+lock and after any word out of order, it discards words until slot 0.
+Discarded words set no flag. An update starts when
 slots 0 to 5 of one frame have been accepted and ``CTRL.EN`` is set. The
 last reference bit is sampled at E(191). The speaker words of that update are
 ready within 1,500 ``clk`` cycles of E(191), well before slot 8 is sent from
@@ -309,6 +320,9 @@ address.
    * - any other length
      - ignored; a write takes effect only after its 32nd data bit
 
+A write with more than 32 data bits takes effect at its 32nd data bit, and
+the further bits are ignored.
+
 Board budget: 45 ns of input delay, 35 ns of output delay for ``spi_miso``,
 against the pin. ``spi_csn`` stays high for at least 100 ns between
 transactions. The core applies a write at most 10 ``clk`` cycles after the
@@ -319,6 +333,7 @@ Registers
 ---------
 
 Addresses are 7 bits. Unlisted addresses read as zero and ignore writes.
+Bits outside the listed fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -410,6 +425,11 @@ Memory spaces
 Space 3 and an index outside the listed range are refused and set
 ``STATUS.MERR``.
 
+When no update runs, an access is executed at once, and ``MCTRL.busy`` falls
+8 ``clk`` cycles after the edge at which the core applies the write to
+``MCTRL``. A frame accepted at that edge or the next one starts its update
+first, and the access then waits for the host phase.
+
 Revision 2 registers
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -425,7 +445,7 @@ Revision 2 registers
    * - 0x00
      - ``ID``
      - 0x524E4301
-     - 0x524E4302
+     - 0x524E4302 (release 1.1), 0x524E4303 (release 1.2)
      - 0x524E4402 (release 2.0), 0x524E4421 (release 2.1)
      - 0x524E4422
    * - 0x02
@@ -482,7 +502,9 @@ Every update that starts while ``DIV`` is set runs without adaptation, as if
 ``CTRL.ADAPT`` were clear, so it writes no speaker coefficient. An update
 samples ``CTRL.ADAPT`` and not ``DIV`` at the clock edge that accepts its
 frame (frame complete, ``CTRL.EN`` set, no update running), with ``DIV``
-taken as it stands after that edge. ``CTRL.ADAPT`` keeps and reads back the
+taken as it stands after that edge. In releases 1.2 and 2.2
+``CTRL.LSHIFT`` is sampled at the same edge, so one write of ``CTRL``
+reaches an update whole. ``CTRL.ADAPT`` keeps and reads back the
 value the host wrote, and ``DIV`` never changes it. Because ``DIV`` can only
 rise at the end of an update, the update that sets it has already adapted as
 it began.
@@ -590,9 +612,13 @@ This table holds for revisions 1 and 2 and for the four-lane derivative.
    * - write to ``MU0`` to ``MU3`` while an update runs
      - the order is free: each coefficient update of that update uses either the old or the new step size, and the next update uses the new one
    * - write to ``CTRL.ADAPT`` or ``CTRL.LSHIFT`` while an update runs
-     - both are sampled at the start of an update, so a write applies from the next update
+     - both are sampled at the ``clk`` edge that accepts the frame of an update, so a write applies from the next update. Releases 1.0, 1.1, 2.0 and 2.1 sample ``CTRL.LSHIFT`` two edges later, when the lattice starts, so a write that the core applies at the accepting edge or at one of the next two edges reaches that update's ``LSHIFT`` but not its ``ADAPT``
+   * - ``CTRL.EN`` cleared while an update runs
+     - the update completes
    * - ``MCTRL`` go while ``MCTRL.busy``
      - refused, ``STATUS.MERR``; the pending access completes
+   * - write to ``MADDR`` or ``MWDATA`` while ``MCTRL.busy``
+     - the pending access keeps the values of its go
    * - ``MCTRL`` go during the memory clear
      - refused, ``STATUS.MERR``
    * - register write or read during the memory clear
@@ -607,10 +633,12 @@ This table holds for revisions 1 and 2 and for the four-lane derivative.
      - the whole transaction is ignored
    * - TDM word during a core reset or the memory clear
      - dropped; ``STATUS.DROP`` is set; frame assembly restarts at slot 0
-   * - frame complete while an update runs
+   * - frame complete while an update runs, whether or not ``CTRL.EN`` is set
      - the new frame is dropped, ``STATUS.OVR`` is set and ``fault`` rises; the running update completes
    * - frame complete with ``CTRL.EN`` clear
      - dropped without a flag
+   * - frame accepted while a memory access executes in the idle phase
+     - the update starts when the access ends, at most 7 ``clk`` cycles after the edge that accepts the frame
    * - write to ``STATUS`` and a new event on the same bit in the same cycle
      - the bit stays set
    * - write to ``CTRL.SRST`` together with other ``CTRL`` bits
@@ -684,8 +712,8 @@ Resets
      - every domain and every register; ``tdm_dout``, ``irq``, ``fault`` low, ``mute`` high, ``spi_miso`` low; the memory clear follows the release
      - 2 us
    * - ``CTRL.SRST``
-     - every ``clk`` domain register and the memory clear, as after ``rst_n``; the TDM lock and the SPI domain are kept
-     - internal, 16 cycles, then 512 cycles of clear
+     - every ``clk`` domain register except the crossing flops, so the speaker words held before it are kept; the memory clear follows. The TDM lock and the SPI domain are kept.
+     - internal, 16 cycles, then 520 cycles of clear
    * - ``spi_csn`` high
      - SPI shifter and bit counter
      - 100 ns
@@ -778,7 +806,7 @@ Revision 2.2
 
 ``rnc_chip_4lane_m2`` (release 2.2) is release 2.1 fixed in the metal
 layers alone. It has the pins, TDM slots, SPI transactions, registers,
-memory spaces, outputs, resets and update schedule of the derivative. Two
+memory spaces, outputs, resets and update schedule of the derivative. Three
 things differ:
 
 - ``DIV`` rises at the end of the eighth clamped update in a row, from a
@@ -789,8 +817,13 @@ things differ:
   that meet in one cycle are in Requests that meet.
 - ``ID`` reads 0x524E4422: base-layer release 2 in bits [7:4] as in release
   2.1, and metal revision 2 in bits [3:0] (Identifier from release 2.1).
+- An update takes ``CTRL.LSHIFT`` at the ``clk`` edge that accepts its
+  frame, together with ``CTRL.ADAPT``, so a write of ``CTRL`` applies from
+  the next update with both fields (Revision 2 registers, Requests that
+  meet).
 
 For the same setup and frames the speaker words, clamps, coefficients and
-lattice state equal those of release 2.1 until release 2.1 sets ``DIV``.
-From the fourth clamped update in a row release 2.1 stops adapting and
+lattice state equal those of release 2.1 until release 2.1 sets ``DIV``,
+unless a write of ``CTRL.LSHIFT`` lands at the edge that accepts a frame or
+at one of the next two edges. From the fourth clamped update in a row release 2.1 stops adapting and
 mutes its speaker words, while release 2.2 goes on until the eighth.

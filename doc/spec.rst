@@ -346,12 +346,17 @@ these phases.
      - one queued memory access, then idle until the next frame
      - rest of the frame
 
-The cycle counts were measured in the core unit bench. A full update then
-takes 9,401, 7,265 and 6,197 cycles, against the limit of 20,000, and the
-speaker words are held 941, 918 and 907 cycles after the update starts. The
-update starts a few cycles after the last reference bit crosses from the TDM
-domain, so the output latency stays well inside 1,500 cycles. The chip bench
-measures both figures from the pins (9,408 and 950 cycles at three lanes).
+The cycle counts were measured in the core unit bench. An update starts at
+the clock edge at which ``STATUS.RUN`` rises, and every cycle count of an
+update is taken from that edge. ``UCYCLES`` counts to the edge at which
+``RUN`` falls. A full update then takes 9,401, 7,265 and 6,197 cycles, against
+the limit of 20,000. The speaker words are handed to the TDM port 943, 920 and
+909 cycles after the update starts, and ``STATUS.OUT`` is set at the next
+edge. An update without adaptation ends at the edge that hands over its
+words, so its ``UCYCLES`` is 943, 920 and 909. The update starts a few cycles after the last reference bit
+crosses from the TDM domain, so the output latency stays well inside 1,500
+cycles. The chip bench measures the full update and the output latency from
+the pins (9,408 and 950 cycles at three lanes).
 
 Memory clear
 ~~~~~~~~~~~~
@@ -359,7 +364,8 @@ Memory clear
 After every core reset the sequencer writes all 512 words of every macro in
 parallel, one address a cycle. Lane memories get zero. The lattice state gets
 the values in its table, so energies start at 1 and conversion factors at
-``2^30``. The clear takes 512 cycles.
+``2^30``. The clear lasts 520 cycles (512 writes, then 8 for the last writes
+to reach the macros).
 
 Revision 2
 ----------
@@ -397,8 +403,8 @@ counted.
 In revision 1 the sequencer register ``adapt_q`` samples the ``CTRL.ADAPT``
 bit from ``csr`` at the edge that accepts a frame, and the adapt phase runs
 only when it is set. In revision 2 ``csr`` gives the sequencer ``CTRL.ADAPT``
-and not the next-state value of ``div`` in place of the bit itself, and the
-sequencer is unchanged. A ``div`` that is set, or cleared by a host write, at
+and not the next-state value of ``div`` in place of the bit itself, and
+``adapt_q`` is unchanged. A ``div`` that is set, or cleared by a host write, at
 the accepting edge therefore already applies to the new update. The
 ``CTRL.ADAPT`` bit itself is kept and read back as written. An update that
 starts with ``div`` set skips the adapt phase exactly as one with
@@ -406,7 +412,15 @@ starts with ``div`` set skips the adapt phase exactly as one with
 ``UCYCLES`` is the same as for such an update.
 
 ``div`` joins the terms of the registered ``irq`` (through ``irq_enable[7]``),
-``mute`` and ``fault`` outputs of ``csr``, and ``ID`` reads 0x524E4302.
+``mute`` and ``fault`` outputs of ``csr``. ``ID`` reads 0x524E4302 in
+release 1.1 and 0x524E4303 in release 1.2.
+
+In releases 1.2 and 2.2 the sequencer also holds ``lshift_q[3:0]``, which
+takes ``CTRL.LSHIFT`` from ``csr`` at the edge that accepts a frame, beside
+``adapt_q``. The lattice engine loads ``forget_shift`` from it when the
+lattice starts, two edges later, so both fields that an update uses come
+from the same value of ``CTRL``. Releases 1.1, 2.0 and 2.1 load
+``forget_shift`` from ``CTRL.LSHIFT`` itself.
 
 Four-lane derivative
 --------------------
@@ -470,9 +484,9 @@ the update ends 129.3 bit times after E(191), between E(320) and E(321) in
 slot 10. At three lanes it ends 167.3 bit times after E(191), between E(358)
 and E(359) in slot 11. An adapting update that sets ``DIV`` thus cuts the
 speaker words at the start of slot 10 and not in slot 11 (Herblay-RNC
-interface, Revision 2 outputs). The speaker words are held 918 cycles after
-the update starts, 927 cycles after E(191) at the pins in the same run (950
-at three lanes).
+interface, Revision 2 outputs). The speaker words are handed to the TDM port
+920 cycles after the update starts, 927 cycles after E(191) at the pins in the
+same run (950 at three lanes).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -656,15 +670,16 @@ that the fixed netlist stays equivalent to it.
 Revision 2.2
 ------------
 
-Revision 2.2 is the function of release 2.1 with one change to the
-divergence guard: ``DIV`` rises at the end of the eighth clamped update in
-a row, not the fourth. ``ID`` reads 0x524E4422, with base-layer release 2
-in bits [7:4] and metal revision 2 in bits [3:0]. Everything else, the
+Revision 2.2 is the function of release 2.1 with two changes. ``DIV``
+rises at the end of the eighth clamped update in a row, not the fourth, and
+an update takes ``CTRL.LSHIFT`` at the edge that accepts its frame, as in
+release 1.2 (``lshift_q``, Revision 2). ``ID`` reads 0x524E4422, with
+base-layer release 2 in bits [7:4] and metal revision 2 in bits [3:0]. Everything else, the
 update schedule, outline, floorplan, pads and clocks included, is release
 2.1's. The rule as the host sees it, with the cases that meet in one cycle,
 is in the interface document (Herblay-RNC interface, Revision 2.2).
 
-The change lies in ``csr`` alone. The count of clamped updates in a row
+The guard changes in ``csr`` alone. The count of clamped updates in a row
 gains a third bit, and the set condition compares it with 7.
 
 .. list-table:: Guard registers of ``csr``
@@ -697,8 +712,8 @@ Sources
 Revision 2.2 is built from a copy of the sources in
 ``build/rnc_chip_4lane_m2/src`` (``make 4lane-m2-src``). Make writes it as
 it writes the derivative's copy and then applies the revision 2.2 patch,
-which changes ``csr``, the reference model, the vector generator, the
-testbench and the copy's sign-off level. No file of
+which changes ``csr``, ``sequencer`` and ``rnc_core``, the reference model,
+the vector generator, the testbench and the copy's sign-off level. No file of
 releases 1.0 to 2.1 is changed. The vectors are in ``tests/cases/4lane_m2``
 (``make 4lane-m2-cases``, held to the generator by ``make
 4lane-m2-cases-check``). Their divergence case runs 28 frames: ``DIV`` rises
@@ -723,13 +738,13 @@ fixed layout is proved equivalent to, and it is not placed.
      - 678,353 um2
      - 6,274
    * - revision 2.2 (``make 4lane-m2-synth``)
-     - 48,244
-     - 679,052 um2
-     - 6,275
+     - 48,240
+     - 679,135 um2
+     - 6,279
 
-The RTL adds one flop and a few gates of its cone, but the mapping of the
-whole netlist shifts by up to about a hundred cells of a type, so the
-difference of 123 cells is not the size of the fix. The layout takes the
+The RTL adds five flops and a few gates of their cones, but the mapping of
+the whole netlist shifts by up to about a hundred cells of a type, so the
+difference of 119 cells is not the size of the fix. The layout takes the
 change from spare cells only.
 
 Change in the layout
@@ -739,8 +754,13 @@ The fix is made on the release 2.1 database, and no cell is added, removed,
 moved or resized. The third count bit is a spare flop of a cluster near
 ``csr``, whose data, reset and enable (a spare 2:1 mux, since the kit's
 flops have no enable) are reconnected, while its clock and scan connections
-stay as they are. The revision field steps from 0x21 to 0x22 by moving bit 0
-to its tie-low cell and bit 1 to its tie-high cell (Metal revision field).
+stay as they are. The four bits of ``lshift_q`` are spare flops clocked
+from the ``clk`` pad as ``adapt_q`` is, each loaded through a spare mux on
+the accept enable of ``adapt_q``, which a spare buffer takes from its
+buffer tree, and each ``forget_shift`` register takes
+its bit in place of ``CTRL.LSHIFT``. The revision field steps from 0x21 to
+0x22 by moving bit 0 to its tie-low cell and bit 1 to its tie-high cell
+(Metal revision field).
 The new nets are routed on Metal1 to Metal4, so the fix changes the masks
 of Metal1 to Metal4 and Via1 to Via3 at most.
 
