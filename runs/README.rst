@@ -314,3 +314,30 @@ reach that check.
      - 0
      - 0
      - 905,689
+   * - mutants: second draw on revision 2.2, four new checks, six survivors in lockstep, and every part's draw in CI (mutants_seed2.rst)
+     - b6756e3 with the new bench
+     - function only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - release 1.2: revision 2 ECO with the LSHIFT sample on the release 1.0 database, no repair round, part of sign-off (eco_rev2_lshift.rst)
+     - b6756e3 (start database)
+     - sealed, filled GDS; 24 groups passed, not lock, coverage, mutants, gatesim, power, ir
+     - +0.624
+     - 0
+     - +0.057 fast
+     - 0
+     - 0 (router)
+     - 781,890
+   * - release 2.2 with the LSHIFT sample: patch on 16 spares, 62 nets routed with every other net held, mask list (4lane_m2_patch.rst, 4lane_m2_route.rst, 4lane_m2_masks.rst)
+     - b6756e3 (start database)
+     - sealed, filled GDS; frozen, goals of the layout and equiv passed, own clock report and spare check passed
+     - +0.311
+     - 0
+     - +0.050 fast
+     - 0
+     - 0 (router)
+     - 905,689
