@@ -612,7 +612,7 @@ This table holds for revisions 1 and 2 and for the four-lane derivative.
    * - write to ``MU0`` to ``MU3`` while an update runs
      - the order is free: each coefficient update of that update uses either the old or the new step size, and the next update uses the new one
    * - write to ``CTRL.ADAPT`` or ``CTRL.LSHIFT`` while an update runs
-     - both are sampled at the ``clk`` edge that accepts the frame of an update, so a write applies from the next update. Releases 1.0, 1.1, 2.0 and 2.1 sample ``CTRL.LSHIFT`` two edges later, when the lattice starts, so a write that the core applies at the accepting edge or at one of the next two edges reaches that update's ``LSHIFT`` but not its ``ADAPT``
+     - both are sampled at the ``clk`` edge that accepts the frame of an update, so a write applies from the next update. Releases 1.0, 1.1, 2.0 and 2.1 sample ``CTRL.LSHIFT`` at the third edge after it, when the lattice starts, so a write that the core applies at the accepting edge or at one of the next two edges reaches that update's ``LSHIFT`` but not its ``ADAPT``
    * - ``CTRL.EN`` cleared while an update runs
      - the update completes
    * - ``MCTRL`` go while ``MCTRL.busy``

@@ -418,9 +418,9 @@ release 1.1 and 0x524E4303 in release 1.2.
 In releases 1.2 and 2.2 the sequencer also holds ``lshift_q[3:0]``, which
 takes ``CTRL.LSHIFT`` from ``csr`` at the edge that accepts a frame, beside
 ``adapt_q``. The lattice engine loads ``forget_shift`` from it when the
-lattice starts, two edges later, so both fields that an update uses come
-from the same value of ``CTRL``. Releases 1.1, 2.0 and 2.1 load
-``forget_shift`` from ``CTRL.LSHIFT`` itself.
+lattice starts, at the third edge after it, so both fields that an update uses come
+from the same value of ``CTRL``. Releases 1.0, 1.1, 2.0 and 2.1
+load ``forget_shift`` from ``CTRL.LSHIFT`` itself.
 
 Four-lane derivative
 --------------------

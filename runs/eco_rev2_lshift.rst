@@ -3,7 +3,7 @@ Revision 2 ECO with the LSHIFT sample (release 1.2)
 
 The sequencer took ``CTRL.ADAPT`` into ``adapt_q`` at the clock edge that
 accepts a frame, but the lattice engine took ``CTRL.LSHIFT`` into
-``forget_shift`` only when ``lat_start`` arrived, two edges later. A
+``forget_shift`` only when the lattice started, at the third edge after it. A
 ``CTRL`` write that the core applied at the accepting edge or at one of the
 next two edges therefore reached that update with the old ``ADAPT`` and the
 new ``LSHIFT``. Every part built before this fix has the split. This record

@@ -1,6 +1,6 @@
   // one write of CTRL placed at each clk edge around the edge that accepts a frame
   localparam logic [31:0] EDGE_CTRL_HELD    = 32'h23;
-  localparam logic [31:0] EDGE_CTRL_WRITTEN = 32'hE1;
+  localparam logic [31:0] EDGE_CTRL_WRITTEN = 32'hD1;
 
   // The write lands 1 to 10 edges after its last data bit, and the frame is accepted 0 to 7 edges after
   // the first clk edge that follows E(191). Offsets -13 to 9 from that edge therefore reach every edge
