@@ -453,3 +453,42 @@ The covering runs of release 2.2 gave the following (run records Release
      - ``nets_rerouted`` is bounded at 80, and 62 nets were routed again (66 as sign-off counts them, with the renamed spare outputs under both names).
    * - M6
      - ``make 4lane-m2-synth`` writes ``build/rnc_chip_4lane_m2/1_synth.v``, and sign-off's ``equiv`` and ``size`` pass.
+
+CTRL.LSHIFT sample review
+-------------------------
+
+After release 1.2's ECO and release 2.2's metal fix had been laid out, the
+change that takes ``CTRL.LSHIFT`` at the edge that accepts a frame was read
+against the requirements by a reviewer who had no part in it, with the RTL
+change, both layouts' procedures and the bench's ``ctrl_edge`` run. The
+cases worked were a ``CTRL`` write at each edge from 12 before to 10 after
+the accepting edge, a soft reset or ``rst_n`` around that edge, a memory
+access pending when the frame is accepted, an overrun and ``EN`` clear,
+the reset value of ``lshift_q`` against ``CTRL.LSHIFT``'s 6, and the clock,
+reset and scan connections of the new flops in both layouts. The RTL
+change showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - L1
+     - ``ctrl_edge`` writes ``CTRL`` 0x23 and then 0xE1, so ``LSHIFT`` goes from 2 to 14 and bits 0 and 1 never change. RTL that samples bits 3:2 alone at the accepting edge passes the run and every other bench run, while release 2.2 makes bits 0 and 1 on metal connections of their own.
+     - medium
+     - The run writes 0xD1 (``LSHIFT`` 13), so every bit changes. With it the RTL that samples bits 3:2 alone fails 23 checks.
+     - Bench run ``ctrl_edge`` on the RTL and both netlists of releases 1.2 and 2.2.
+   * - L2
+     - The lattice engine loads ``forget_shift`` at the third edge after the accepting edge (``lat_start`` rises at the second, and the engine takes it at the next). The interface and the specification said two edges, which contradicts the three edges of the split that the same sentence gives.
+     - low
+     - Both say the third edge.
+     - Reading of the documents against a trace of the sequencer and lattice engine around the accepting edge.
+   * - L3
+     - The README, the release notes and the pending list described release 1.1 and the five-spare release 2.2.
+     - low
+     - Rewritten from the recording sign-off runs of releases 1.2 and 2.2.
+     - The run records Release 1.2: sign-off and Release 2.2: sign-off.

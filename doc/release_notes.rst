@@ -6,8 +6,10 @@ lanes and seven macros. Release 1.1 is revision 2, made as an ECO on the
 release 1.0 layout. Release 2.0 is the four-lane derivative with nine macros
 on an outline of its own, and release 2.1 is its tape-out base, with spare
 cells and a metal revision field. Release 2.2 is the first fix of release
-2.1 made in metal alone. Each release is judged by its own sign-off
-configuration, and ``make signoff`` rebuilds and judges all four parts.
+2.1 made in metal alone, and release 1.2 is revision 2 with the same
+``CTRL.LSHIFT`` fix, made by the revision 2 ECO. Each release is judged by
+its own sign-off configuration, and ``make signoff`` rebuilds and judges all
+four parts.
 
 Release 1.0
 -----------
@@ -116,7 +118,8 @@ Release 2.0 is the four-lane derivative ``rnc_chip_4lane``, at commit
 ce0c44e. ``signoff run signoff/rnc_chip_4lane.toml --release`` on a clean
 clone of commit ce0c44e, beside the project's parent folder, with its build
 folder linked to the one that ``make signoff`` had built the derivative in,
-gave ``SIGNOFF PASS rnc_chip_4lane: 30 passed`` with the release bars (run record Release 2.0).
+gave ``SIGNOFF PASS rnc_chip_4lane: 30 passed`` with the release bars (run
+record Release 2.0).
 
 Release notes:
 
@@ -196,15 +199,15 @@ level ``rnc_chip_4lane``, at commit 482ae8c. One ``make signoff`` from a
 clean checkout of that commit gave ``SIGNOFF PASS`` for ``rnc_chip`` (30
 passed), ``rnc_chip_rev2`` (31 passed) and ``rnc_chip_4lane`` (30 passed),
 with every own check passing on each database, and each fault case that
-``make signoff`` runs failing as it must (run record Eighth whole sign-off). It rebuilt the layout of commit
-fc842d0 exactly, whose recording run wrote the derivative's rows of
-runs/signoff.csv (run record Release 2.1: routing and sign-off).
-``signoff run signoff/rnc_chip_4lane.toml --release`` on a clean clone of
-commit 482ae8c, beside the project's parent folder, with its build folder
-linked to the one that ``make signoff`` had built the derivative in, gave
-``SIGNOFF PASS rnc_chip_4lane: 30 passed`` with the release bars (run
-record Release 2.1). A metal-only fix of the derivative starts from this
-database.
+``make signoff`` runs failing as it must (run record Eighth whole sign-off).
+It rebuilt the layout of commit fc842d0 exactly, whose recording run wrote
+the derivative's rows of runs/signoff.csv (run record Release 2.1: routing
+and sign-off). ``signoff run signoff/rnc_chip_4lane.toml --release`` on a
+clean clone of commit 482ae8c, beside the project's parent folder, with its
+build folder linked to the one that ``make signoff`` had built the
+derivative in, gave ``SIGNOFF PASS rnc_chip_4lane: 30 passed`` with the
+release bars (run record Release 2.1). A metal-only fix of the derivative
+starts from this database.
 
 Changes against release 2.0:
 
@@ -243,11 +246,12 @@ Release 2.2 (``rnc_chip_4lane_m2``) is revision 2.2, made on the release 2.1
 database with its spare cells and signed off as a part of its own
 (doc/eco.rst, Metal-only fix on release 2.1). It is not cut yet. Its
 recording sign-off run on the layout that ``make 4lane-m2-gds`` built from
-release 2.1's database of the eighth whole sign-off gave ``SIGNOFF PASS``
-(run record Release 2.2: sign-off), and every own check passed on that
-database. The one ``make signoff`` from a clean checkout that rebuilds
-release 2.1 and builds release 2.2 beside it, and the release run on a clean
-checkout, are still to run.
+release 2.1's database, rebuilt from a clean checkout of commit b6756e3,
+gave ``SIGNOFF PASS rnc_chip_4lane_m2: 30 passed`` (run record Release 2.2:
+sign-off), and every own check that had ended passed on that database
+(the lockstep step and the views were still running). The one ``make
+signoff`` of every part from a clean checkout and the release run on a clean
+checkout are still to run.
 
 Changes against release 2.1:
 
@@ -255,14 +259,55 @@ Changes against release 2.1:
   fourth, from a hidden count of three bits (Herblay-RNC interface,
   Revision 2.2). Host software that reads the guard sees adaptation stop
   four updates later.
+- An update takes ``CTRL.LSHIFT`` at the ``clk`` edge that accepts its
+  frame, together with ``CTRL.ADAPT``, so one write of ``CTRL`` reaches an
+  update whole (Herblay-RNC interface, Requests that meet).
 - ``ID`` reads 0x524E4422: base-layer release 2 in bits 7:4 and metal
   revision 2 in bits 3:0.
-- Five spare cells are used (one ``sg13g2_sdfrbpq_1``, three
-  ``sg13g2_mux2_2`` and one ``sg13g2_a21oi_2``, in clusters 21, 42 and 43)
-  and two tie connections move. No cell is added, removed, moved or
-  resized, and the clock tree is unchanged. 580 spares are left.
+- 16 spare cells are used (five ``sg13g2_sdfrbpq_1``, eight
+  ``sg13g2_mux2_2``, one ``sg13g2_a21oi_2``, one ``sg13g2_buf_4`` and one
+  ``sg13g2_inv_2``, in clusters 18, 21, 30, 35, 42, 43, 51 and 52) and two
+  tie connections move. No cell is added, removed, moved or resized, and
+  the clock tree's cells and sinks are unchanged. 569 spares are left.
 - New masks: Metal1 to Metal4 and Via1 to Via3. Every base layer, Metal5,
   the top metals and their vias are equal to release 2.1's (run record
   Release 2.2: mask change list).
-- Timing, drop, scan chains and clock figures are release 2.1's, and no
-  path through a new net is the worst.
+- Setup at the slow corner is +0.311 ns, against +0.322 ns in release
+  2.1, on release 2.1's worst path, whose nets gained coupling from the new
+  wires. Drop, scan chains and clock figures are release 2.1's.
+
+Release 1.2
+-----------
+
+Release 1.2 is the part ``rnc_chip_rev2`` as main builds it: revision 2 with
+``CTRL.LSHIFT`` taken at the edge that accepts a frame, made by the revision
+2 ECO on the routed release 1.0 database (doc/eco.rst). It is not cut yet.
+Its recording sign-off run gave ``SIGNOFF PASS rnc_chip_rev2: 30 passed``
+(run record Release 1.2: sign-off), and every own check passed on its
+database. Release 1.1 is built and judged by the scripts and configuration
+of commit 482ae8c.
+
+Changes against release 1.1:
+
+- An update takes ``CTRL.LSHIFT`` at the ``clk`` edge that accepts its
+  frame, together with ``CTRL.ADAPT`` (Herblay-RNC interface, Requests that
+  meet).
+- ``ID`` reads 0x524E4303.
+- The ECO adds 64 cells (nine flops and 55 gates, of which four flops and
+  nine gates take ``CTRL.LSHIFT``) and routes 158 nets again, with no cell
+  of release 1.0 moved, resized or removed. Scan chain 1 holds 698 flops.
+- Timing, drop and clock figures are those of release 1.1 within 5 ps.
+
+Releases 1.0, 1.1, 2.0 and 2.1: CTRL write at the accepting edge
+-------------------------------------------------------------------
+
+These releases take ``CTRL.LSHIFT`` for an update at the third ``clk`` edge
+after the edge that accepts its frame, when the lattice starts. A ``CTRL``
+write that the core applies at the accepting edge or at one of the next two
+edges therefore reaches that update with the old ``ADAPT`` and the new
+``LSHIFT``. The bench's ``ctrl_edge`` run fails on their RTL with 3 errors,
+at the writes that land on those three edges. Host software that changes
+``LSHIFT`` and ``ADAPT`` together should write ``CTRL`` while no frame is
+being accepted, such as right after ``STATUS.UPD`` is set, or keep ``ADAPT``
+unchanged in a write that changes ``LSHIFT``. Releases 1.2 and 2.2 take both
+fields at the accepting edge.

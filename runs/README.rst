@@ -315,7 +315,7 @@ reach that check.
      - 0
      - 905,689
    * - mutants: second draw on revision 2.2, four new checks, six survivors in lockstep, and every part's draw in CI (mutants_seed2.rst)
-     - b6756e3 with the new bench
+     - 0c25b59
      - function only
      - -
      - -
@@ -324,7 +324,7 @@ reach that check.
      - -
      - -
    * - release 1.2: revision 2 ECO with the LSHIFT sample on the release 1.0 database, no repair round, part of sign-off (eco_rev2_lshift.rst)
-     - b6756e3 (start database)
+     - 8ea7aac
      - sealed, filled GDS; 24 groups passed, not lock, coverage, mutants, gatesim, power, ir
      - +0.624
      - 0
@@ -333,11 +333,38 @@ reach that check.
      - 0 (router)
      - 781,890
    * - release 2.2 with the LSHIFT sample: patch on 16 spares, 62 nets routed with every other net held, mask list (4lane_m2_patch.rst, 4lane_m2_route.rst, 4lane_m2_masks.rst)
-     - b6756e3 (start database)
+     - 8ea7aac
      - sealed, filled GDS; frozen, goals of the layout and equiv passed, own clock report and spare check passed
      - +0.311
      - 0
      - +0.050 fast
      - 0
      - 0 (router)
+     - 905,689
+   * - releases 1.0 and 2.1 rebuilt by make signoff from a clean checkout, with their own checks (signoff_bases.rst)
+     - b6756e3
+     - sealed, filled GDS; SIGNOFF PASS on both, 30 passed each
+     - +0.624 / +0.322
+     - 0
+     - +0.057 / +0.050 fast
+     - 0
+     - 0
+     - 780,842 / 905,689
+   * - release 1.2: sign-off with --record, own checks (release_1_2_signoff.rst)
+     - 132c7c4
+     - sealed, filled GDS; SIGNOFF PASS, 30 passed, record written
+     - +0.624
+     - 0
+     - +0.057 fast
+     - 0
+     - 0
+     - 781,894
+   * - release 2.2 with the LSHIFT sample: sign-off with --record, own checks (4lane_m2_signoff.rst)
+     - 132c7c4
+     - sealed, filled GDS; SIGNOFF PASS, 30 passed, record written
+     - +0.311
+     - 0
+     - +0.050 fast
+     - 0
+     - 0
      - 905,689

@@ -43,31 +43,31 @@ rnc_chip_4lane_m2,bench_update_cycles,7272
 rnc_chip_4lane_m2,cell_area_um2,905689
 rnc_chip_4lane_m2,core_area_um2,2.67902e+06
 rnc_chip_4lane_m2,die_area_um2,5.58169e+06
-rnc_chip_4lane_m2,excepted_endpoints,39584
+rnc_chip_4lane_m2,excepted_endpoints,39600
 rnc_chip_4lane_m2,exceptions,21
 rnc_chip_4lane_m2,hold_slack_ns,0.050058
 rnc_chip_4lane_m2,max_delays_ns,66.04
 rnc_chip_4lane_m2,period_ns,8.68
-rnc_chip_4lane_m2,power_mw,75.1335
-rnc_chip_4lane_m2,setup_slack_ns,0.320778
-rnc_chip_4lane_m2,synth_cells,48297
-rnc_chip_4lane_m2,timed_endpoints,78453
-rnc_chip_4lane_m2,wire_length_um,3.10866e+06
+rnc_chip_4lane_m2,power_mw,75.1341
+rnc_chip_4lane_m2,setup_slack_ns,0.310583
+rnc_chip_4lane_m2,synth_cells,48293
+rnc_chip_4lane_m2,timed_endpoints,78485
+rnc_chip_4lane_m2,wire_length_um,3.11223e+06
 rnc_chip_rev2,bench_bist_cycles,5129
 rnc_chip_rev2,bench_frames_end_ns,2.19227e+07
 rnc_chip_rev2,bench_frames_start_ns,2.37622e+06
 rnc_chip_rev2,bench_output_latency_cycles,950
 rnc_chip_rev2,bench_update_cycles,9408
-rnc_chip_rev2,cell_area_um2,781551
+rnc_chip_rev2,cell_area_um2,781894
 rnc_chip_rev2,core_area_um2,2.27536e+06
 rnc_chip_rev2,die_area_um2,4.99254e+06
-rnc_chip_rev2,excepted_endpoints,34910
+rnc_chip_rev2,excepted_endpoints,34934
 rnc_chip_rev2,exceptions,21
-rnc_chip_rev2,hold_slack_ns,0.05698
+rnc_chip_rev2,hold_slack_ns,0.057073
 rnc_chip_rev2,max_delays_ns,66.04
 rnc_chip_rev2,period_ns,8.68
-rnc_chip_rev2,power_mw,74.1127
-rnc_chip_rev2,setup_slack_ns,0.623971
-rnc_chip_rev2,synth_cells,41854
-rnc_chip_rev2,timed_endpoints,68441
-rnc_chip_rev2,wire_length_um,2.70014e+06
+rnc_chip_rev2,power_mw,74.1427
+rnc_chip_rev2,setup_slack_ns,0.623972
+rnc_chip_rev2,synth_cells,41952
+rnc_chip_rev2,timed_endpoints,68489
+rnc_chip_rev2,wire_length_um,2.70238e+06
