@@ -64,7 +64,8 @@
       "+test=bist",
       "+test=bist_fault",
       "+test=numerics",
-      "+test=errors"
+      "+test=errors",
+      "+test=ctrl_edge"
     ]
   },
   "spec": "doc/spec.rst",

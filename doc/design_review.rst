@@ -327,7 +327,7 @@ input, which ``scan_en`` low shuts off.
      - Tie repair before global placement deletes all eight unloaded ties of the revision field and replaces each loaded one by a new tie at its load. Kept from it, the unloaded ties are pulled by nothing and gather at the core centre, about 660 um from the register file.
      - high
      - Both ties of every bit are set do-not-touch ahead of the tie repair, and the spare stage places the 16 ties in two rows at the centre of the register file's registers, each bit's tie-high above its tie-low.
-     - The floorplan check with spares (``revision_field``: 16 ties kept, within 50 um of the centre of the register file) with a fault case that moves one tie away, and ``ID`` read as 0x524E4421 in the bench on the RTL and both netlists.
+     - The floorplan check with spares (``revision_field``: 16 ties kept, within 50 um of the centre of the register file) with a fault case that moves one tie away, and ``ID`` read as the part's value (0x524E4423 in release 2.3) in the bench on the RTL and both netlists.
    * - S2
      - Of the 19 far sinks of release 2.0, 9 (the collar registers among them) came from small groups that the clock tree script joined to a neighbouring tile's tree, 317 to 654 um from their leaf, and 10 were 321 to 433 um from a leaf of their own tile's tree. Spare flops on the free clock give six tiles groups of 3 to 7 that join a neighbour's tree up to 922 um away.
      - high
@@ -362,7 +362,7 @@ input, which ``scan_en`` low shuts off.
      - The low byte of ``ID`` was the function revision in releases 1.0, 1.1 and 2.0 (0x01, 0x02, 0x02), so software that picks the revision 2 registers from it misreads 0x21.
      - low
      - The interface gives the fields of ``ID`` in release 2.1 (bits 7:4 base-layer release, bits 3:0 metal revision, bits 7:0 metal-programmable), and the register set follows from bits 31:8.
-     - The bench's ``ID`` read on RTL and gate simulation on both netlists, expecting 0x524E4421.
+     - The bench's ``ID`` read on RTL and gate simulation on both netlists, expecting the part's value (0x524E4423 in release 2.3, 0x524E4424 in release 2.4).
 
 Release 2.2 review
 ------------------
@@ -450,9 +450,12 @@ The covering runs of release 2.2 gave the following (run records Release
    * - M4
      - The connect stage lifts and restores the mark on each edited cell and tie net. The spare check passes with the list of used spares and fails its fault cases.
    * - M5
-     - ``nets_rerouted`` is bounded at 80, and 62 nets were routed again (66 as sign-off counts them, with the renamed spare outputs under both names).
+     - ``nets_rerouted`` is bounded at 30 in release 2.4, whose patch changes the connections of 19 nets, with room for the held neighbours that the routing releases.
    * - M6
      - ``make 4lane-m2-synth`` writes ``build/rnc_chip_4lane_m2/1_synth.v``, and sign-off's ``equiv`` and ``size`` pass.
+
+Release 2.4 makes the same fix on the release 2.3 database, and the rows
+above apply to it.
 
 CTRL.LSHIFT sample review
 -------------------------
@@ -492,3 +495,19 @@ change showed no fault.
      - low
      - Rewritten from the recording sign-off runs of releases 1.2 and 2.2.
      - The run records Release 1.2: sign-off and Release 2.2: sign-off.
+
+Releases 1.2 and 2.2 were not cut, and the sample stands in the RTL of every
+part that the repository builds (releases 1.3, 1.4, 2.3 and 2.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 95
+
+   * - id
+     - current outcome
+   * - L1
+     - ``ctrl_edge`` writes 0xD1 and is in the bench list of every part. It passes on the release 1.3 RTL with the other eight runs (``signoff run signoff/rnc_chip.toml --only lock,design,bench``).
+   * - L2
+     - The interface gives one rule for every part, with both fields sampled at the accepting edge. The specification adds that the lattice engine loads ``forget_shift`` from ``lshift_q`` at the third edge after it.
+   * - L3
+     - Superseded, since releases 1.2 and 2.2 were not cut.

@@ -6,15 +6,17 @@ Herblay-RNC, fully enough to verify the chip from. The arithmetic behind the
 speaker words is in the specification (Herblay-RNC specification, Number
 formats to Adaptation).
 
-Two revisions and a derivative are described. Revision 1 is release 1.0.
-Revision 2 adds a divergence guard, which stops adaptation after four clamped
-updates in a row, and a new ``ID`` value. What revision 2 changes is marked
-as such under Registers, Outputs, Requests that meet and Resets, and
-everything else holds for both revisions. The four-lane derivative
-``rnc_chip_4lane`` behaves as revision 2 except for its ``ID`` value and the
-length of an update (see Four-lane derivative). Revision 2.2
-(``rnc_chip_4lane_m2``) is the derivative with ``DIV`` at the eighth clamped
-update in a row and an ``ID`` of its own (see Revision 2.2).
+Two revisions and a derivative are described, in the four parts that the
+repository builds. Revision 1 is release 1.3 (``rnc_chip``). Revision 2
+(``rnc_chip_rev2``, release 1.4) adds a divergence guard, which stops
+adaptation after four clamped updates in a row, and a new ``ID`` value. What
+revision 2 changes is marked as such under Registers, Outputs, Requests that
+meet and Resets, and everything else holds for both revisions. The four-lane
+derivative ``rnc_chip_4lane`` (release 2.3) behaves as revision 2 except for
+its ``ID`` value and the length of an update (see Four-lane derivative).
+Revision 2.2 (``rnc_chip_4lane_m2``, release 2.4) is the derivative with
+``DIV`` at the eighth clamped update in a row and an ``ID`` of its own (see
+Revision 2.2). Earlier releases are described in the release notes.
 
 Pins
 ----
@@ -346,7 +348,7 @@ Bits outside the listed fields read 0 and ignore writes.
    * - 0x00
      - ``ID``
      - RO
-     - 0x524E4301
+     - 0x524E4304
      - chip identifier
    * - 0x01
      - ``CTRL``
@@ -444,10 +446,10 @@ Revision 2 registers
      - revision 2.2
    * - 0x00
      - ``ID``
-     - 0x524E4301
-     - 0x524E4302 (release 1.1), 0x524E4303 (release 1.2)
-     - 0x524E4402 (release 2.0), 0x524E4421 (release 2.1)
-     - 0x524E4422
+     - 0x524E4304
+     - 0x524E4305
+     - 0x524E4423
+     - 0x524E4424
    * - 0x02
      - ``STATUS``
      - [7] reads 0
@@ -502,9 +504,7 @@ Every update that starts while ``DIV`` is set runs without adaptation, as if
 ``CTRL.ADAPT`` were clear, so it writes no speaker coefficient. An update
 samples ``CTRL.ADAPT`` and not ``DIV`` at the clock edge that accepts its
 frame (frame complete, ``CTRL.EN`` set, no update running), with ``DIV``
-taken as it stands after that edge. In releases 1.2 and 2.2
-``CTRL.LSHIFT`` is sampled at the same edge, so one write of ``CTRL``
-reaches an update whole. ``CTRL.ADAPT`` keeps and reads back the
+taken as it stands after that edge. ``CTRL.ADAPT`` keeps and reads back the
 value the host wrote, and ``DIV`` never changes it. Because ``DIV`` can only
 rise at the end of an update, the update that sets it has already adapted as
 it began.
@@ -568,7 +568,7 @@ between depend on the phase of ``clk`` against ``tdm_bclk``.
    :header-rows: 1
 
    * -
-     - release 1.1, ``N_LANES`` = 3
+     - revision 2, ``N_LANES`` = 3
      - four-lane derivative, ``N_LANES`` = 4
    * - update end after E(191) at the pins
      - 9,408 ``clk`` cycles (chip bench, ``workload`` run)
@@ -598,7 +598,7 @@ column holds for it, and its vectors give the same pairs.
 Requests that meet
 ------------------
 
-This table holds for revisions 1 and 2 and for the four-lane derivative.
+This table holds for every part.
 
 .. list-table::
    :header-rows: 1
@@ -611,8 +611,8 @@ This table holds for revisions 1 and 2 and for the four-lane derivative.
      - waits for the host phase and returns the word after this update
    * - write to ``MU0`` to ``MU3`` while an update runs
      - the order is free: each coefficient update of that update uses either the old or the new step size, and the next update uses the new one
-   * - write to ``CTRL.ADAPT`` or ``CTRL.LSHIFT`` while an update runs
-     - both are sampled at the ``clk`` edge that accepts the frame of an update, so a write applies from the next update. Releases 1.0, 1.1, 2.0 and 2.1 sample ``CTRL.LSHIFT`` at the third edge after it, when the lattice starts, so a write that the core applies at the accepting edge or at one of the next two edges reaches that update's ``LSHIFT`` but not its ``ADAPT``
+   * - write to ``CTRL.ADAPT`` or ``CTRL.LSHIFT`` while an update runs, or at the edge that accepts a frame
+     - both fields are sampled at the ``clk`` edge that accepts the frame of an update and hold to its end, so a write that the core applies at that edge or later applies from the next update, and one write of ``CTRL`` reaches an update whole (both fields old or both new)
    * - ``CTRL.EN`` cleared while an update runs
      - the update completes
    * - ``MCTRL`` go while ``MCTRL.busy``
@@ -731,13 +731,11 @@ Four-lane derivative
 
 ``rnc_chip_4lane`` has the pins, TDM slots, SPI transactions, registers,
 memory spaces, outputs and resets of revision 2, and the requests that meet
-have the same outcomes. ``ID`` reads 0x524E4402 in release 2.0 and
-0x524E4421 in release 2.1 (Revision 2 registers, Identifier from release
-2.1).
-Memory space 1 maps index ``72 s + k`` to lane ``k mod 4`` at
-``320 + 4 (k div 4) + s``. For the same setup and frames the speaker words,
-sticky ``STATUS`` bits, coefficients and lattice state are those of release
-1.1.
+have the same outcomes. ``ID`` reads 0x524E4423 (Revision 2 registers,
+Identifier from release 2.1). Memory space 1 maps index ``72 s + k`` to lane
+``k mod 4`` at ``320 + 4 (k div 4) + s``. For the same setup and frames the
+speaker words, sticky ``STATUS`` bits, coefficients and lattice state are
+those of revision 2 at three lanes.
 
 Each lane owns 18 backward errors in place of 24, so an adapting update is
 shorter.
@@ -746,7 +744,7 @@ shorter.
    :header-rows: 1
 
    * - quantity
-     - release 1.1
+     - revision 2, three lanes
      - four-lane derivative
    * - ``UCYCLES`` after an adapting update
      - 9,401
@@ -768,15 +766,15 @@ Identifier from release 2.1
 From release 2.1 the low byte of ``ID`` is metal-programmable, so that a fix
 made in the metal layers alone can give the chip a new identifier. Bits
 [31:8] are fixed in the base layers and tell the derivative (0x524E44) from
-releases 1.0 and 1.1 (0x524E43).
+the three-lane parts (0x524E43).
 
 .. list-table::
    :header-rows: 1
 
    * - bits
      - field
-     - release 2.1
-     - release 2.2
+     - release 2.3
+     - release 2.4
      - metal-programmable
    * - [31:8]
      - part code
@@ -790,8 +788,8 @@ releases 1.0 and 1.1 (0x524E43).
      - yes
    * - [3:0]
      - metal revision
-     - 0x1
-     - 0x2
+     - 0x3
+     - 0x4
      - yes
 
 Each bit of the low byte has a tie-high and a tie-low cell, both placed
@@ -804,9 +802,9 @@ specification (Herblay-RNC specification, Metal revision field).
 Revision 2.2
 ------------
 
-``rnc_chip_4lane_m2`` (release 2.2) is release 2.1 fixed in the metal
+``rnc_chip_4lane_m2`` (release 2.4) is release 2.3 fixed in the metal
 layers alone. It has the pins, TDM slots, SPI transactions, registers,
-memory spaces, outputs, resets and update schedule of the derivative. Three
+memory spaces, outputs, resets and update schedule of the derivative. Two
 things differ:
 
 - ``DIV`` rises at the end of the eighth clamped update in a row, from a
@@ -815,15 +813,10 @@ things differ:
   by a write of 1 to ``STATUS[7]``, goes on counting while ``DIV`` is set,
   and is left as it is by a frame that is dropped or not started. The cases
   that meet in one cycle are in Requests that meet.
-- ``ID`` reads 0x524E4422: base-layer release 2 in bits [7:4] as in release
-  2.1, and metal revision 2 in bits [3:0] (Identifier from release 2.1).
-- An update takes ``CTRL.LSHIFT`` at the ``clk`` edge that accepts its
-  frame, together with ``CTRL.ADAPT``, so a write of ``CTRL`` applies from
-  the next update with both fields (Revision 2 registers, Requests that
-  meet).
+- ``ID`` reads 0x524E4424: base-layer release 2 in bits [7:4] as in release
+  2.3, and metal revision 4 in bits [3:0] (Identifier from release 2.1).
 
 For the same setup and frames the speaker words, clamps, coefficients and
-lattice state equal those of release 2.1 until release 2.1 sets ``DIV``,
-unless a write of ``CTRL.LSHIFT`` lands at the edge that accepts a frame or
-at one of the next two edges. From the fourth clamped update in a row release 2.1 stops adapting and
-mutes its speaker words, while release 2.2 goes on until the eighth.
+lattice state equal those of release 2.3 until release 2.3 sets ``DIV``.
+From the fourth clamped update in a row release 2.3 stops adapting and
+mutes its speaker words, while release 2.4 goes on until the eighth.

@@ -16,13 +16,14 @@ document (Herblay-RNC interface). This document gives the arithmetic, the
 schedule, the memories, the internal structure, the clocks and resets, the
 test modes and the floorplan.
 
-Revision 1 is release 1.0. Revision 2 is a functional change to it that adds
-a divergence guard and a new chip identifier. Its structure is given in the
-section Revision 2. The four-lane derivative ``rnc_chip_4lane`` is revision 2
-at ``N_LANES`` = 4 with its own identifier and outline, given in the section
+Revision 1 is release 1.3 (``rnc_chip``). Revision 2 (``rnc_chip_rev2``,
+release 1.4) is a functional change to it that adds a divergence guard and a
+new chip identifier. Its structure is given in the section Revision 2. The
+four-lane derivative ``rnc_chip_4lane`` (release 2.3) is revision 2 at
+``N_LANES`` = 4 with its own identifier and outline, given in the section
 Four-lane derivative. Everything else holds for both revisions and for the
-derivative. Revision 2.2 (``rnc_chip_4lane_m2``, release 2.2) is a fix of the
-derivative made in the metal layers alone on the release 2.1 layout. It
+derivative. Revision 2.2 (``rnc_chip_4lane_m2``, release 2.4) is a fix of the
+derivative made in the metal layers alone on the release 2.3 layout. It
 raises ``DIV`` at the eighth clamped update in a row and reads an ``ID`` of
 its own, and is given in the section Revision 2.2.
 
@@ -204,7 +205,8 @@ and ``gamma = 2^30``.
      - 0
 
 Addresses 504 to 511 are cleared to zero and are not used. With the
-forgetting factor ``lambda = 1 - 2^-s`` (``s`` from the register ``CTRL``),
+forgetting factor ``lambda = 1 - 2^-s`` (``s`` from ``CTRL.LSHIFT``, taken
+when the frame is accepted, see Frame schedule),
 stage ``(r, m)`` computes, in this order:
 
 .. list-table::
@@ -324,8 +326,13 @@ Frame schedule
 --------------
 
 The sequencer starts an update when slots 0 to 5 of one TDM frame have all
-been accepted (see the interface document for the rules). The update runs
-these phases.
+been accepted (see the interface document for the rules). At the clock edge
+that accepts the frame it takes ``CTRL.ADAPT`` into ``adapt_q`` and
+``CTRL.LSHIFT`` into ``lshift_q[3:0]``, so that both fields of the update
+come from one value of ``CTRL``. The adapt phase runs only when ``adapt_q``
+is set, and the lattice engine loads ``forget_shift`` from ``lshift_q`` when
+the lattice starts, at the third edge after the accepting edge. The update
+runs these phases.
 
 .. list-table::
    :header-rows: 1
@@ -400,27 +407,17 @@ four registers with the rest of the ``clk`` domain. A soft reset in
 mid-update stops the update before its ``evt_upd``, so that update is never
 counted.
 
-In revision 1 the sequencer register ``adapt_q`` samples the ``CTRL.ADAPT``
-bit from ``csr`` at the edge that accepts a frame, and the adapt phase runs
-only when it is set. In revision 2 ``csr`` gives the sequencer ``CTRL.ADAPT``
-and not the next-state value of ``div`` in place of the bit itself, and
-``adapt_q`` is unchanged. A ``div`` that is set, or cleared by a host write, at
-the accepting edge therefore already applies to the new update. The
-``CTRL.ADAPT`` bit itself is kept and read back as written. An update that
-starts with ``div`` set skips the adapt phase exactly as one with
+In revision 2 ``csr`` gives the sequencer ``CTRL.ADAPT`` and not the
+next-state value of ``div`` in place of the bit itself, and ``adapt_q``
+(Frame schedule) is unchanged. A ``div`` that is set, or cleared by a host
+write, at the accepting edge therefore already applies to the new update.
+The ``CTRL.ADAPT`` bit itself is kept and read back as written. An update
+that starts with ``div`` set skips the adapt phase exactly as one with
 ``CTRL.ADAPT`` clear, so it ends after the lattice and output phases and its
 ``UCYCLES`` is the same as for such an update.
 
 ``div`` joins the terms of the registered ``irq`` (through ``irq_enable[7]``),
-``mute`` and ``fault`` outputs of ``csr``. ``ID`` reads 0x524E4302 in
-release 1.1 and 0x524E4303 in release 1.2.
-
-In releases 1.2 and 2.2 the sequencer also holds ``lshift_q[3:0]``, which
-takes ``CTRL.LSHIFT`` from ``csr`` at the edge that accepts a frame, beside
-``adapt_q``. The lattice engine loads ``forget_shift`` from it when the
-lattice starts, at the third edge after it, so both fields that an update uses come
-from the same value of ``CTRL``. Releases 1.0, 1.1, 2.0 and 2.1
-load ``forget_shift`` from ``CTRL.LSHIFT`` itself.
+``mute`` and ``fault`` outputs of ``csr``, and ``ID`` reads 0x524E4305.
 
 Four-lane derivative
 --------------------
@@ -429,12 +426,12 @@ Four-lane derivative
 macros (four history, four coefficient and the two-port lattice macro), an
 ``ID`` value and an outline of its own. The top and core modules, clocks,
 modes, ports, pad order, register map, memory spaces and TDM slots are those
-of revision 2. Releases 1.0 and 1.1 keep their sources, scripts and figures.
+of revision 2.
 
-Release 2.0 of the derivative reads ``ID`` 0x524E4402. Release 2.1 is the
-base layout for later metal-only fixes, with the function and outline of
-release 2.0. It reads 0x524E4421, and the low byte of its ``ID`` can be
-changed in metal (Metal revision field).
+The derivative is built as release 2.3, a base layout for later metal-only
+fixes, on the outline of releases 2.0 and 2.1 and with spare cells. It reads
+``ID`` 0x524E4423, and the low byte of its ``ID`` can be changed in metal
+(Metal revision field).
 
 Sources
 ~~~~~~~
@@ -447,7 +444,7 @@ in ``rnc_core`` to 4 and the derivative's ``ID``, freezes the new outline,
 sets the lane column rule, the placement density and the build folder, and
 carries the derivative's model and vector generator. From release 2.1 it
 also adds ``metal_revision``. The testbench sets no parameter, so the RTL
-default is the chip's lane count. No file that releases 1.0 and 1.1 read is
+default is the chip's lane count. No file that releases 1.3 and 1.4 read is
 changed.
 
 At four lanes every lane owns 18 backward errors. Its history macro uses 360
@@ -505,8 +502,11 @@ The floorplan script sized the core from the derivative's first synthesis
 rule of Floorplan, and the outline was then frozen. The core is 1,636.80 by
 1,636.74 um (433 rows) and the die 2,362.56 um a side, which gives 5.58 mm2
 against the die area goal of 5,720,000 um2 in the derivative's sign-off
-limits. As in
-release 1.0, a netlist that needs a larger core stops the floorplan.
+limits. A netlist that needs a core more than one row larger stops the
+floorplan, and one that needs less than a row more starts on the frozen core
+a little above 52%. The netlist of release 2.3 starts at 52.03% of the free
+core, since at 52% it would need a core of 1,637.02 um against the frozen
+1,636.74 um.
 
 The lane tiles form a 2 x 2 grid in the east of the core, placed from the
 northeast corner, so the grid leaves no southwest slot. Each tile is that of
@@ -571,10 +571,10 @@ notes, Four-lane derivative).
 Spare cells
 ~~~~~~~~~~~
 
-Release 2.1 is the derivative's tape-out base, and carries spare cells so
-that a later fix can be made in the metal layers alone. They are added after
-global placement by ``flow/spares.tcl`` in clusters of nine cells, each
-within a 2-row footprint.
+From release 2.1 the derivative is a tape-out base and carries spare cells,
+so that a later fix can be made in the metal layers alone. They are added
+after global placement by ``flow/spares.tcl`` in clusters of nine cells,
+each within a 2-row footprint.
 
 .. list-table:: One cluster
    :header-rows: 1
@@ -633,8 +633,8 @@ in ``csr`` as ``u_revision``, which holds one ``sg13g2_tiehi`` and one
 ``sg13g2_tielo`` for every bit. The parameter ``REVISION`` connects each bit
 to the output of one of its two cells, and the output of the other cell is
 left open. All eight bits are metal-programmable. The high nibble is the
-base-layer release and the low nibble the metal revision, 2 and 1 in release
-2.1 (Herblay-RNC interface, Identifier from release 2.1).
+base-layer release and the low nibble the metal revision, 2 and 3 in release
+2.3 (Herblay-RNC interface, Identifier from release 2.1).
 
 The 16 cells carry the keep attribute, so synthesis removes no open cell and
 does not merge them with the netlist's own tie cells. The tie repair before
@@ -656,37 +656,36 @@ to 7:
    * - their outputs
      - ``u_core.u_csr.u_revision.g_bit[b].tie_high``, ``u_core.u_csr.u_revision.g_bit[b].tie_low``
 
-In release 2.1 bits 0 and 5 take their tie-high cells and the other six bits
-their tie-low cells. Each used output has exactly one load, a gate of the
-read multiplexer in front of ``rd_data``. A metal-only fix steps the field
-by moving the load of every bit that changes from the output of its tie-low
-cell to that of its tie-high cell, or back, in the metal layers only. Both
-cells of every bit are already in the base layers, so every value of the
-byte can be reached this way. Raising the metal revision from 1 to 2
-(0x524E4422), for example, moves bit 0 to its tie-low cell and bit 1 to its
-tie-high cell. The RTL of the fix sets ``REVISION`` to the new value, so
-that the fixed netlist stays equivalent to it.
+In release 2.3 bits 0, 1 and 5 take their tie-high cells and the other five
+bits their tie-low cells. Each used output has exactly one load, a gate of
+the read multiplexer in front of ``rd_data``. A metal-only fix steps the
+field by moving the load of every bit that changes from the output of its
+tie-low cell to that of its tie-high cell, or back, in the metal layers
+only. Both cells of every bit are already in the base layers, so every value
+of the byte can be reached this way. Raising the metal revision from 3 to 4
+(0x524E4424, release 2.4), for example, moves bits 0 and 1 to their tie-low
+cells and bit 2 to its tie-high cell. The RTL of the fix sets ``REVISION``
+to the new value, so that the fixed netlist stays equivalent to it.
 
 Revision 2.2
 ------------
 
-Revision 2.2 is the function of release 2.1 with two changes. ``DIV``
-rises at the end of the eighth clamped update in a row, not the fourth, and
-an update takes ``CTRL.LSHIFT`` at the edge that accepts its frame, as in
-release 1.2 (``lshift_q``, Revision 2). ``ID`` reads 0x524E4422, with
-base-layer release 2 in bits [7:4] and metal revision 2 in bits [3:0]. Everything else, the
+Revision 2.2 is the function of release 2.3 with one change to the
+divergence guard: ``DIV`` rises at the end of the eighth clamped update in
+a row, not the fourth. ``ID`` reads 0x524E4424, with base-layer release 2
+in bits [7:4] and metal revision 4 in bits [3:0]. Everything else, the
 update schedule, outline, floorplan, pads and clocks included, is release
-2.1's. The rule as the host sees it, with the cases that meet in one cycle,
+2.3's. The rule as the host sees it, with the cases that meet in one cycle,
 is in the interface document (Herblay-RNC interface, Revision 2.2).
 
-The guard changes in ``csr`` alone. The count of clamped updates in a row
+The change lies in ``csr`` alone. The count of clamped updates in a row
 gains a third bit, and the set condition compares it with 7.
 
 .. list-table:: Guard registers of ``csr``
    :header-rows: 1
 
    * - register
-     - revision 2, releases 1.1 to 2.1
+     - revision 2
      - revision 2.2
    * - ``clamp_seen``
      - set by ``evt_sat``, cleared at ``evt_upd``
@@ -698,8 +697,8 @@ gains a third bit, and the set condition compares it with 7.
      - set at the ``evt_upd`` that ends a clamped update with ``div_count`` = 3
      - set at the ``evt_upd`` that ends a clamped update with ``div_count`` = 7
    * - ``REVISION`` of ``metal_revision``
-     - 0x21 (release 2.1)
-     - 0x22
+     - 0x23 (release 2.3)
+     - 0x24
 
 As in revision 2, ``div_count`` changes only at ``evt_upd``, returns to 0
 after an update that is not clamped, at the set of ``div`` and at a
@@ -712,9 +711,9 @@ Sources
 Revision 2.2 is built from a copy of the sources in
 ``build/rnc_chip_4lane_m2/src`` (``make 4lane-m2-src``). Make writes it as
 it writes the derivative's copy and then applies the revision 2.2 patch,
-which changes ``csr``, ``sequencer`` and ``rnc_core``, the reference model,
-the vector generator, the testbench and the copy's sign-off level. No file of
-releases 1.0 to 2.1 is changed. The vectors are in ``tests/cases/4lane_m2``
+which changes ``csr``, the reference model, the vector generator, the
+testbench and the copy's sign-off level. No file of releases 1.3 to 2.3 is
+changed. The vectors are in ``tests/cases/4lane_m2``
 (``make 4lane-m2-cases``, held to the generator by ``make
 4lane-m2-cases-check``). Their divergence case runs 28 frames: ``DIV`` rises
 after frame 7, is cleared before frame 10, seven clamped updates and an
@@ -742,25 +741,21 @@ fixed layout is proved equivalent to, and it is not placed.
      - 679,135 um2
      - 6,279
 
-The RTL adds five flops and a few gates of their cones, but the mapping of
-the whole netlist shifts by up to about a hundred cells of a type, so the
-difference of 119 cells is not the size of the fix. The layout takes the
+The RTL adds one flop and a few gates of its cone, but the mapping of the
+whole netlist shifts by up to about a hundred cells of a type, so the
+difference in cells is not the size of the fix. The layout takes the
 change from spare cells only.
 
 Change in the layout
 ~~~~~~~~~~~~~~~~~~~~
 
-The fix is made on the release 2.1 database, and no cell is added, removed,
+The fix is made on the release 2.3 database, and no cell is added, removed,
 moved or resized. The third count bit is a spare flop of a cluster near
 ``csr``, whose data, reset and enable (a spare 2:1 mux, since the kit's
 flops have no enable) are reconnected, while its clock and scan connections
-stay as they are. The four bits of ``lshift_q`` are spare flops clocked
-from the ``clk`` pad as ``adapt_q`` is, each loaded through a spare mux on
-the accept enable of ``adapt_q``, which a spare buffer takes from its
-buffer tree, and each ``forget_shift`` register takes
-its bit in place of ``CTRL.LSHIFT``. The revision field steps from 0x21 to
-0x22 by moving bit 0 to its tie-low cell and bit 1 to its tie-high cell
-(Metal revision field).
+stay as they are. The revision field steps from 0x23 to 0x24 by moving
+bits 0 and 1 to their tie-low cells and bit 2 to its tie-high cell (Metal
+revision field).
 The new nets are routed on Metal1 to Metal4, so the fix changes the masks
 of Metal1 to Metal4 and Via1 to Via3 at most.
 

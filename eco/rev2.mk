@@ -1,4 +1,4 @@
-# revision 2, made on the routed release 1.0 database (doc/eco.rst)
+# revision 2, made on the routed release 1.3 database (Herblay-RNC revision 2 ECO)
 REV2 := build/$(DESIGN)_rev2
 REV2_SRC := $(REV2)/src
 REV2_STAMPS := $(REV2)/stamps
@@ -7,9 +7,9 @@ REV2_COPY := rtl tb model flow scripts tests constraints design.json
 
 .PHONY: rev2-src rev2-synth rev2-route rev2-eco rev2-finish rev2-gds rev2-cases rev2-cases-check
 
-# the patched sources, in a copy. eco/rev2.patch is revision 2 as release
-# 1.1 and the derivative have it, and eco/rev2_lshift.patch makes release 1.2.
-REV2_PATCHES := eco/rev2.patch eco/rev2_lshift.patch
+# the patched sources, in a copy: eco/rev2.patch is revision 2 as the
+# derivative has it too.
+REV2_PATCHES := eco/rev2.patch
 
 rev2-src: $(REV2)/src.done
 
@@ -49,7 +49,7 @@ $(REV2_STAMPS)/patch: FORCE
 $(REV2)/patch.json: $(REV2_STAMPS)/patch
 	REV2_BUILD=$(REV2) $(YOSYS) eco/rev2_patch_synth.tcl
 
-# the patch on the routed release 1.0 database, with its nets routed
+# the patch on the routed release 1.3 database, with its nets routed
 rev2-route: $(REV2)/5_2_route.odb
 
 $(REV2_STAMPS)/route: $(BUILD)/5_3_eco.odb $(REV2)/1_synth.v $(REV2)/patch.json FORCE
@@ -94,7 +94,7 @@ $(REV2)/6_final.gds: $(REV2_STAMPS)/gds
 	  klayout -n sg13g2 -zz -r flow/seal_fill.py -rd in_gds=$(REV2)/6_1_merged.gds -rd out_gds=$@ -rd threads=4 2>&1 \
 	  | tee $(REV2_LOGS)/6_2_seal_fill.log
 
-# the README's picture: revision 2 with its cells marked against release 1.0
+# the README's picture: revision 2 with its cells marked against release 1.3
 .PHONY: chip-picture
 
 chip-picture: $(REV2)/6_final.odb $(BUILD)/6_final.odb

@@ -74,10 +74,6 @@ set port_of_register {
   u_core.u_csr.div_count[1] div_count[1]
   u_core.u_csr.clamp_seen clamp_seen
   u_core.u_csr.irq_enable[7] irq_enable_7
-  u_core.u_lattice.lshift[0] lshift_q[0]
-  u_core.u_lattice.lshift[1] lshift_q[1]
-  u_core.u_lattice.lshift[2] lshift_q[2]
-  u_core.u_lattice.lshift[3] lshift_q[3]
 }
 set registers {}
 foreach name $new_registers {
@@ -120,13 +116,9 @@ set source_register {
   evt_sat u_core.evt_sat$_DFF_PN0_
   evt_upd u_core.evt_upd$_DFF_PN0_
   adapt u_core.adapt$_DFFE_PN0P_
-  lshift_stored[0] u_core.lshift[0]$_DFFE_PN0P_
-  lshift_stored[1] u_core.lshift[1]$_DFFE_PN1P_
-  lshift_stored[2] u_core.lshift[2]$_DFFE_PN1P_
-  lshift_stored[3] u_core.lshift[3]$_DFFE_PN0P_
 }
 set changed_register {
-  rd_data_1 u_core.rd_data[1]$_DFFE_PN0P_
+  rd_data_0 u_core.rd_data[0]$_DFFE_PN0P_
   rd_data_7 u_core.rd_data[7]$_DFFE_PN0P_
   irq core_irq$_DFF_PN0_
   mute_n core_mute$_DFF_PN1_
@@ -165,89 +157,7 @@ if {[llength $adapt_pins] != 1} {
   error "[$sample_mux getName] has [llength $adapt_pins] inputs from CTRL.ADAPT"
 }
 set adapt_pin [lindex $adapt_pins 0]
-if {[[$adapt_pin getMTerm] getName] ne "A0"} {
-  error "[$sample_mux getName] takes CTRL.ADAPT on A1, and the patch's sample_hold expects it on A0"
-}
 puts "adapt sample: [$sample_mux getName]/[[$adapt_pin getMTerm] getName]"
-
-# the select of that multiplexer is high while no frame is accepted. The
-# LSHIFT sample takes it from the net of its buffer tree nearest the
-# multiplexer that has room for the patch's loads.
-proc through_buffers_forward {net} {
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend nets {*}[through_buffers_forward [pin_net [$iterm getInst] X]]
-    }
-  }
-  return $nets
-}
-set sample_loads 0
-dict for {cell info} [dict get $patch cells] {
-  dict for {pin bits} [dict get $info connections] {
-    if {$bits eq [dict get $patch ports sample_hold bits]} {
-      incr sample_loads
-    }
-  }
-}
-lassign [inst_center $sample_mux] mux_x mux_y
-set sample_net NULL
-foreach net [through_buffers_forward [through_buffers_back [pin_net $sample_mux S]]] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [input_loads $net] + $sample_loads > 8} {
-    continue
-  }
-  lassign [inst_center [$driver getInst]] x y
-  set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
-  if {$sample_net eq "NULL" || $distance < $sample_distance} {
-    set sample_net $net
-    set sample_distance $distance
-  }
-}
-if {$sample_net eq "NULL"} {
-  error "no copy of [[pin_net $sample_mux S] getName] has room for $sample_loads loads"
-}
-puts "sample hold: [$sample_net getName] ([input_loads $sample_net] loads, $sample_loads added)"
-
-# each LSHIFT bit has one load, through any buffers, in the fan-in of
-# forget_shift
-proc fanin_cone {net depth} {
-  set cone {}
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || $depth == 0} {
-    return $cone
-  }
-  set inst [$driver getInst]
-  if {[regexp {^sg13g2_(s?df|dl|s?lgcp)} [[$inst getMaster] getName]]} {
-    return $cone
-  }
-  dict set cone [$inst getName] 1
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set cone [dict merge $cone [fanin_cone [$iterm getNet] [expr {$depth - 1}]]]
-    }
-  }
-  return $cone
-}
-set forget_loads {}
-for {set bit 0} {$bit < 4} {incr bit} {
-  set cone [fanin_cone [pin_net [find_inst "u_core.u_lattice.forget_shift\[$bit\]\$_DFFE_PN0P_"] D] 6]
-  set register [find_inst [dict get $source_register lshift_stored\[$bit\]]]
-  set loads {}
-  foreach net [through_buffers_forward [pin_net $register Q]] {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [dict exists $cone [[$iterm getInst] getName]]} {
-        lappend loads $iterm
-      }
-    }
-  }
-  if {[llength $loads] != 1} {
-    error "[llength $loads] loads of [$register getName] in the fan-in of forget_shift\[$bit\]"
-  }
-  set load [lindex $loads 0]
-  puts "lshift\[$bit\] load: [[$load getInst] getName]/[[$load getMTerm] getName]"
-  dict set forget_loads update_lshift_stored\[$bit\] $load
-}
 
 # edits start here, so that the incremental global route sees them
 global_route -start_incremental
@@ -287,7 +197,7 @@ dict for {port name} $changed_register {
   dict set sink_pins ${port}_next [list $d]
 }
 dict for {port inst} $register_insts {
-  regsub {^(\w+)\[(\d)\]$} $port {\1_next[\2]} next
+  regsub {^(div_count)\[(\d)\]$} $port {\1_next[\2]} next
   if {$next eq $port} {
     set next ${port}_next
   }
@@ -296,12 +206,6 @@ dict for {port inst} $register_insts {
 touch [$adapt_pin getNet]
 $adapt_pin disconnect
 dict set sink_pins adapt_run [list $adapt_pin]
-dict set port_net sample_hold $sample_net
-dict for {port load} $forget_loads {
-  touch [$load getNet]
-  $load disconnect
-  dict set sink_pins $port [list $load]
-}
 
 # bits of the patch: port bits keep the start's nets, the rest are new
 set bit_net {}
@@ -320,12 +224,7 @@ dict for {port info} [dict get $patch ports] {
       if {![dict exists $sink_pins $name]} {
         error "patch output $name has no sink"
       }
-      # an output wired straight to an input keeps the input's net
-      if {[dict exists $bit_net $bit]} {
-        set net [dict get $bit_net $bit]
-      } else {
-        set net [odb::dbNet_create $block eco_rev2_[string map {[ _ ] {}} $name]]
-      }
+      set net [odb::dbNet_create $block eco_rev2_[string map {[ _ ] {}} $name]]
       foreach iterm [dict get $sink_pins $name] {
         $iterm connect $net
       }
@@ -398,40 +297,23 @@ for {set pass 0} {$pass < 20} {incr pass} {
 }
 
 # clock, reset and scan enable from the nearest net of the same kind among
-# the registers beside each new one, each kept to the fanout limit of 8. The
-# LSHIFT sample looks among the sequencer's registers, whose clock is never
-# gated, and the divergence guard among those of csr.
-set reference_patterns {
-  csr {u_core.rd_data* u_core.u_csr.irq_enable* u_core.u_csr.status_word* u_core.u_csr.mrdata* core_irq* core_fault*}
-  sequencer {u_core.u_seq.* u_core.lshift*}
-}
-set references {}
+# the csr registers, each kept to the fanout limit of 8
+set reference_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $start_cells $name] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    continue
-  }
-  dict for {group patterns} $reference_patterns {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        dict lappend references $group $inst
-        break
-      }
-    }
+  if {[dict exists $start_cells $name] && [string match sg13g2_sdf* [[$inst getMaster] getName]]
+      && ([string match {u_core.rd_data*} $name] || [string match {u_core.u_csr.irq_enable*} $name]
+          || [string match {u_core.u_csr.status_word*} $name] || [string match {u_core.u_csr.mrdata*} $name]
+          || [string match {core_irq*} $name] || [string match {core_fault*} $name])} {
+    lappend reference_cells $inst
   }
 }
-set groups {}
-dict for {port inst} $register_insts {
-  dict lappend groups [expr {[string match lshift_q* $port] ? "sequencer" : "csr"}] $inst
-}
-dict for {group insts} $groups {
-  puts "reference registers, $group: [llength [dict get $references $group]]"
-}
-proc nearest_net {pin inst references} {
+puts "reference registers: [llength $reference_cells]"
+proc nearest_net {pin inst} {
   lassign [inst_center $inst] x y
   set best NULL
   set best_distance 0
-  foreach reference $references {
+  foreach reference $::reference_cells {
     set net [pin_net $reference $pin]
     if {[input_loads $net] >= 8} {
       continue
@@ -448,19 +330,17 @@ proc nearest_net {pin inst references} {
   }
   return $best
 }
-dict for {group insts} $groups {
-  foreach inst $insts {
-    foreach pin {CLK RESET_B SCE} {
-      set net [nearest_net $pin $inst [dict get $references $group]]
-      [$inst findITerm $pin] connect $net
-      touch $net
-      puts "[$inst getName]/$pin: [$net getName] ([input_loads $net] loads)"
-    }
+dict for {port inst} $register_insts {
+  foreach pin {CLK RESET_B SCE} {
+    set net [nearest_net $pin $inst]
+    [$inst findITerm $pin] connect $net
+    touch $net
+    puts "[$inst getName]/$pin: [$net getName] ([input_loads $net] loads)"
   }
 }
 
-# scan: each group of new registers goes into the chain after the reference
-# register nearest to it whose scan path to its successor carries nothing else
+# scan: the new registers go into the chain after the reference register
+# nearest to them whose scan path to its successor carries nothing else
 proc scan_path {inst} {
   set net [pin_net $inst Q]
   set path {}
@@ -492,68 +372,63 @@ proc scan_path {inst} {
     }
   }
 }
-proc stitch {insts references} {
-  set cx 0
-  set cy 0
-  foreach inst $insts {
-    lassign [inst_center $inst] x y
-    set cx [expr {$cx + $x}]
-    set cy [expr {$cy + $y}]
+set cx 0
+set cy 0
+dict for {port inst} $register_insts {
+  lassign [inst_center $inst] x y
+  set cx [expr {$cx + $x}]
+  set cy [expr {$cy + $y}]
+}
+set cx [expr {$cx / [dict size $register_insts]}]
+set cy [expr {$cy / [dict size $register_insts]}]
+set chain_from NULL
+foreach reference $reference_cells {
+  if {[llength [scan_path $reference]] == 0} {
+    continue
   }
-  set cx [expr {$cx / [llength $insts]}]
-  set cy [expr {$cy / [llength $insts]}]
-  set chain_from NULL
-  foreach reference $references {
-    if {[llength [scan_path $reference]] == 0} {
-      continue
-    }
-    lassign [inst_center $reference] x y
-    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-    if {$chain_from eq "NULL" || $distance < $chain_distance} {
-      set chain_from $reference
-      set chain_distance $distance
-    }
+  lassign [inst_center $reference] x y
+  set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+  if {$chain_from eq "NULL" || $distance < $chain_distance} {
+    set chain_from $reference
+    set chain_distance $distance
   }
-  if {$chain_from eq "NULL"} {
-    error "no register to stitch the new registers after"
-  }
-  set path [scan_path $chain_from]
-  set first_load [lindex $path 0]
-  set successor [[lindex $path end] getInst]
-  puts "scan: after [$chain_from getName], before [$successor getName]"
+}
+if {$chain_from eq "NULL"} {
+  error "no register to stitch the new registers after"
+}
+set path [scan_path $chain_from]
+set first_load [lindex $path 0]
+set successor [[lindex $path end] getInst]
+puts "scan: after [$chain_from getName], before [$successor getName]"
 
-  # shortest order from the reference register
-  set order {}
-  set remaining $insts
-  set at $chain_from
-  while {[llength $remaining]} {
-    lassign [inst_center $at] x y
-    set best ""
-    foreach inst $remaining {
-      lassign [inst_center $inst] ix iy
-      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
-      }
+# shortest order from the reference register
+set order {}
+set remaining [dict values $register_insts]
+set at $chain_from
+while {[llength $remaining]} {
+  lassign [inst_center $at] x y
+  set best ""
+  foreach inst $remaining {
+    lassign [inst_center $inst] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
     }
-    lappend order $best
-    set remaining [lsearch -all -inline -not -exact $remaining $best]
-    set at $best
   }
-  set previous [pin_net $chain_from Q]
-  touch $previous
-  $first_load disconnect
-  foreach inst $order {
-    [$inst findITerm SCD] connect $previous
-    set previous [pin_net $inst Q]
-  }
-  $first_load connect $previous
-  puts "scan order: [lmap inst $order {$inst getName}]"
+  lappend order $best
+  set remaining [lsearch -all -inline -not -exact $remaining $best]
+  set at $best
 }
-dict for {group insts} $groups {
-  stitch $insts [dict get $references $group]
+set previous [pin_net $chain_from Q]
+touch $previous
+$first_load disconnect
+foreach inst $order {
+  [$inst findITerm SCD] connect $previous
+  set previous [pin_net $inst Q]
 }
+$first_load connect $previous
+puts "scan order: [lmap inst $order {$inst getName}]"
 
 global_connect
 

@@ -11,10 +11,7 @@ module rev2_patch (
   input  logic [1:0] div_count,
   input  logic       clamp_seen,
   input  logic       irq_enable_7,
-  input  logic       sample_hold,
-  input  logic [3:0] lshift_stored,
-  input  logic [3:0] lshift_q,
-  input  logic       rd_data_1_old,
+  input  logic       rd_data_0_old,
   input  logic       rd_data_7_old,
   input  logic       irq_old,
   input  logic       mute_n_old,
@@ -24,9 +21,7 @@ module rev2_patch (
   output logic       clamp_seen_next,
   output logic       irq_enable_7_next,
   output logic       adapt_run,
-  output logic [3:0] lshift_q_next,
-  output logic [3:0] update_lshift_stored,
-  output logic       rd_data_1_next,
+  output logic       rd_data_0_next,
   output logic       rd_data_7_next,
   output logic       irq_next,
   output logic       mute_n_next,
@@ -37,7 +32,6 @@ module rev2_patch (
   logic div_set;
   logic clamped;
   logic read_id;
-  logic sample_hold_buffered;
 
   // divergence count
   assign div_clear = wr_valid && wr_addr == 7'h02 && wr_data_7;
@@ -59,20 +53,9 @@ module rev2_patch (
   assign irq_enable_7_next = (wr_valid && wr_addr == 7'h03) ? wr_data_7 : irq_enable_7;
   assign adapt_run = adapt && !div_next;
 
-  // LSHIFT taken with ADAPT at the edge that accepts a frame. The select's
-  // buffer tree has no net with room for the sample's loads, so it is taken
-  // once and buffered here. LSHIFT[1] and [2] reset to 1 and their registers
-  // hold the inverted bits, which the lattice engine's loads of them expect.
-  sg13g2_buf_1 sample_buffer (
-    .A(sample_hold),
-    .X(sample_hold_buffered)
-  );
-  assign lshift_q_next = sample_hold_buffered ? lshift_q : lshift_stored ^ 4'b0110;
-  assign update_lshift_stored = lshift_q ^ 4'b0110;
-
-  // read data: ID 0x524E4303, STATUS[7], IRQEN[7]
+  // read data: ID 0x524E4305, STATUS[7], IRQEN[7]
   assign read_id = rd_req && rd_addr == 7'h00;
-  assign rd_data_1_next = rd_data_1_old || read_id;
+  assign rd_data_0_next = rd_data_0_old || read_id;
   assign rd_data_7_next = rd_data_7_old || (rd_req && ((rd_addr == 7'h02 && div) || (rd_addr == 7'h03 && irq_enable_7)));
 
   // pins; the mute register holds the inverted pin level

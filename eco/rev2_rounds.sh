@@ -3,7 +3,7 @@
 #
 # The release's ECO rounds (flow/eco_rounds.sh) always repair once on
 # global-route estimates, but the start database keeps the global routes of
-# release 1.0 from before its own ECO resized cells, so that estimate stops
+# release 1.3 from before its own ECO resized cells, so that estimate stops
 # on a route that misses a resized pin (RSZ-0074 on _17368_). Here the
 # patched database is extracted and reported first, and it goes on as it is
 # when the report shows no miss. Otherwise each round runs flow/eco.tcl with

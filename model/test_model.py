@@ -226,7 +226,7 @@ def test_clear_values():
     for lane in chip.lanes:
         assert lane.hist == [0] * 512 and lane.coef == [0] * 512
     assert chip.read_register(rm.REG_CTRL) == 0x60
-    assert chip.read_register(rm.REG_ID) == 0x524E4301
+    assert chip.read_register(rm.REG_ID) == 0x524E4304
 
 
 def test_first_stage_by_hand():

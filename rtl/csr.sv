@@ -57,7 +57,7 @@ module csr (
   localparam logic [6:0]  ADDR_MRDATA = 7'h0B;
   localparam logic [6:0]  ADDR_FRAMES = 7'h0C;
   localparam logic [6:0]  ADDR_UCYCLES = 7'h0D;
-  localparam logic [31:0] CHIP_ID = 32'h524E_4301;
+  localparam logic [31:0] CHIP_ID = 32'h524E_4304;
   localparam logic [3:0]  LSHIFT_RESET = 4'd6;
 
   logic        soft_start;

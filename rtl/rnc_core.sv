@@ -54,6 +54,7 @@ module rnc_core #(
   logic                   adapt;
   logic                   mute_force;
   logic [3:0]             lshift;
+  logic [3:0]             update_lshift;
   logic [83:0]            mu;
   logic                   mem_go;
   logic                   mem_we;
@@ -261,7 +262,9 @@ module rnc_core #(
     .locked          (locked),
     .en              (en),
     .adapt           (adapt),
+    .lshift          (lshift),
     .lat_start       (lat_start),
+    .lshift_q        (update_lshift),
     .x_ref           (x_ref),
     .lat_done        (lat_done),
     .clear           (clear),
@@ -312,7 +315,7 @@ module rnc_core #(
     .rst_n       (core_rst_n),
     .start       (lat_start),
     .x_ref       (x_ref),
-    .lshift      (lshift),
+    .lshift      (update_lshift),
     .done        (lat_done),
     .b_valid     (b_valid),
     .b_index     (b_index),

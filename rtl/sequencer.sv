@@ -10,7 +10,9 @@ module sequencer #(
   input  logic                  locked,
   input  logic                  en,
   input  logic                  adapt,
+  input  logic [3:0]            lshift,
   output logic                  lat_start,
+  output logic [3:0]            lshift_q,
   output logic [143:0]          x_ref,
   input  logic                  lat_done,
   output logic                  clear,
@@ -150,11 +152,13 @@ module sequencer #(
     end
   end
 
-  // frame start, overrun
+  // frame start, overrun. CTRL.ADAPT and CTRL.LSHIFT are taken together at
+  // the edge that accepts the frame and hold for its whole update.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_request <= 1'b0;
       adapt_q <= 1'b0;
+      lshift_q <= '0;
       evt_ovr <= 1'b0;
       x_ref <= '0;
       mic <= '0;
@@ -169,6 +173,7 @@ module sequencer #(
         end else if (en) begin
           start_request <= 1'b1;
           adapt_q <= adapt;
+          lshift_q <= lshift;
           x_ref <= {rx_ref, ref_stage[4], ref_stage[3], ref_stage[2], ref_stage[1], ref_stage[0]};
           mic <= {mic_stage[3], mic_stage[2], mic_stage[1], mic_stage[0]};
         end

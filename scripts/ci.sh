@@ -78,13 +78,13 @@ step 4lane_m2_cases make 4lane-m2-cases-check
     step 4lane_early needs 4lane_place signoff_only signoff/rnc_chip_4lane.toml build/ci/4lane_early \
         --early build/rnc_chip_4lane/3_place.odb
     step 4lane_floorplan needs 4lane_place make -k 4lane-check-floorplan 4lane-check-floorplan-test
-    # revision 2.2 is placed only as release 2.1, so its constraints are held
+    # revision 2.2 is placed only as release 2.3, so its constraints are held
     # to that placement
     step 4lane_m2_early needs 4lane_place signoff_only signoff/rnc_chip_4lane_m2.toml build/ci/4lane_m2_early \
         --early build/rnc_chip_4lane/3_place.odb
 } &
 
-# revision 2 is placed only as the ECO on release 1.0, so its early run
+# revision 2 is placed only as the ECO on release 1.3, so its early run
 # takes its synthesized netlist. Both make targets check the copy's stamp, so
 # they run one after the other.
 {

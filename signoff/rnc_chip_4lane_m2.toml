@@ -2,9 +2,9 @@ include = "signoff/rnc_chip_4lane.limits.toml"
 design = "derivative/m2/rnc_chip_4lane_m2_design.json"
 patience = 4
 
-# revision 2.2: the divergence guard at the eighth clamped update,
-# CTRL.LSHIFT taken at the edge that accepts a frame, and ID 0x524E4422,
-# made in metal alone on the release 2.1 database with its spare cells
+# release 2.4: revision 2.2, the divergence guard at the eighth clamped
+# update, with ID 0x524E4424, made in metal alone on the release 2.3
+# database with its spare cells
 
 [files]
 synth = "build/rnc_chip_4lane_m2/1_synth.v"
@@ -33,14 +33,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 53 nets change their connections, 19 for the guard and the ID and 34 for
-# the LSHIFT samples (four flops, five muxes, a buffer and an inverter), and
-# the routing releases the held neighbours whose wires leave a spare pin no
-# access (9 in the run recorded). The figure counts the five renamed spare
-# outputs under both names, 66 in that run. Every other net keeps its wires.
+# 19 nets change their connections, and the routing releases the held
+# neighbours whose wires leave a spare pin no access (4 in the run signed
+# off, 23 nets in all). Every other net keeps its wires.
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 30
 
 [[mode]]
 name = "func"

@@ -2,31 +2,28 @@ include = "signoff/rnc_chip.limits.toml"
 design = "eco/rev2_design.json"
 patience = 4
 
-# revision 2 as release 1.2: the divergence guard, the LSHIFT sample at the
-# edge that accepts a frame and the new ID, made on the routed release 1.0
-# database (the Herblay-RNC revision 2 ECO)
+# release 1.4: revision 2, the divergence guard, with ID 0x524E4305, made
+# on the routed release 1.3 database (Herblay-RNC revision 2 ECO)
 [files]
 synth = "build/rnc_chip_rev2/1_synth.v"
 odb = "build/rnc_chip_rev2/6_final.odb"
 gds = "build/rnc_chip_rev2/6_final.gds"
 
-# the start is the routed and repaired release 1.0 database before fill
+# the start is the routed and repaired release 1.3 database before fill
 [frozen]
 start = "build/rnc_chip/5_3_eco.odb"
 keep = ["placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_core.u_csr.div$_DFF_PN0_", "u_core.u_csr.div_count\\[0\\]$_DFFE_PN0P_", "u_core.u_csr.div_count\\[1\\]$_DFFE_PN0P_",
-          "u_core.u_csr.clamp_seen$_DFF_PN0_", "u_core.u_csr.irq_enable\\[7\\]$_DFFE_PN0P_",
-          "u_core.u_lattice.lshift\\[0\\]$_DFFE_PN0P_", "u_core.u_lattice.lshift\\[1\\]$_DFFE_PN0P_",
-          "u_core.u_lattice.lshift\\[2\\]$_DFFE_PN0P_", "u_core.u_lattice.lshift\\[3\\]$_DFFE_PN0P_"]
-reason = "the nine registers of revision 2 (the divergence guard and the LSHIFT sample) are new sinks on leaf nets of the existing clock tree"
+          "u_core.u_csr.clamp_seen$_DFF_PN0_", "u_core.u_csr.irq_enable\\[7\\]$_DFFE_PN0P_"]
+reason = "the five registers of revision 2 are new sinks on leaf nets of the existing clock tree"
 
 
 # the ECO's own targets
-# the patch is 9 registers and 55 gates, and the extraction of its routes
+# the patch is 5 registers and 47 gates, and the extraction of its routes
 # showed no miss, so no repair cell joins them
 [[goal]]
 figure = "cells_added"
-max = 64
+max = 52
 
 # every start cell keeps its place, its size and its existence
 [[goal]]
@@ -41,11 +38,11 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# 114 nets change connections, and the detailed router moves the wires of
-# about 45 neighbours to make room for them (158 on the route of release 1.2)
+# 90 nets change connections, and the detailed router moves the wires of
+# about 40 neighbours to make room for them (127 on the first route)
 [[goal]]
 figure = "nets_rerouted"
-max = 170
+max = 140
 
 [[mode]]
 name = "func"

@@ -11,7 +11,7 @@
   localparam logic [6:0] REG_FRAMES  = 7'h0C;
   localparam logic [6:0] REG_UCYCLES = 7'h0D;
 
-  localparam logic [31:0] ID_VALUE   = 32'h524E4301;
+  localparam logic [31:0] ID_VALUE   = 32'h524E4304;
   localparam logic [31:0] CTRL_RESET = 32'h00000060;
 
   localparam logic [31:0] CTRL_EN    = 32'h1;

@@ -152,11 +152,16 @@ set cell_area [expr {$cell_area + $hold_area}]
 # differ by less than one site.
 set core_side [snap_up [expr {sqrt($macro_area + $cell_area / $start_utilization)}] $row_height]
 
-# the outline is frozen with the RTL: a netlist that needs more core stops
-# here, and a smaller one keeps the frozen core at a lower utilization
-if {$core_side > $frozen_core_side} {
-  error [format "the netlist needs a core of %.2f um, above the frozen %.2f um" $core_side $frozen_core_side]
+# the outline is frozen at the derivative's first synthesis, so that the die,
+# the pad ring and the package stay those of release 2.0. A netlist that needs
+# a core more than one row larger stops here; one that needs less, or less
+# than one row more, starts on the frozen core, the latter a little above the
+# starting utilization that sized it (the log gives the figure).
+set core_need [expr {sqrt($macro_area + $cell_area / $start_utilization)}]
+if {$core_need > $frozen_core_side + $row_height} {
+  error [format "the netlist needs a core of %.2f um, more than a row above the frozen %.2f um" $core_need $frozen_core_side]
 }
+puts [format "core needed at %.0f%%: %.2f um, frozen core %.2f um" [expr {100 * $start_utilization}] $core_need $frozen_core_side]
 set core_side $frozen_core_side
 set core_width [snap_up $core_side $site_width]
 set io_offset [expr {$io_sealring_offset + $io_bondpad_size}]
@@ -405,7 +410,7 @@ puts $report [format "lanes %d, lane grid %d x %d" $n_lanes $columns $rows]
 puts $report [format "die %.2f um a side, core %.2f x %.2f um" $die_side $core_width $core_side]
 puts $report [format "macros with halos %.0f um2, cells %.0f um2 (scan %.0f, hold %.0f), %d flops" \
   $macro_area $cell_area $scan_area $hold_area $flops]
-puts $report [format "start utilization of the free core %.1f%%" [expr {100 * $cell_area / $free_area}]]
+puts $report [format "start utilization of the free core %.2f%%" [expr {100 * $cell_area / $free_area}]]
 puts $report [join $band_report \n]
 close $report
 puts [exec cat $report_dir/floorplan.txt]

@@ -11,7 +11,7 @@ M2_SPARE_BASE_DB := $(abspath build/rnc_chip_4lane/6_final.odb)
 	cd $(M2_SRC) && BUILD_DIR=$(abspath $(M2)) SPARES_USED=$(M2_SPARES_USED) CHECK_ITEMS="spares chains" \
 	  CHECK_DB=$(M2_CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
-# the check must pass three spares of release 2.1 connected as a toggle
+# the check must pass three spares of release 2.3 connected as a toggle
 # register when the list names them, fail when the list leaves the mux out
 # and names a nand that is still tied and a cell that does not exist, and
 # still fail the spare fault case with the list

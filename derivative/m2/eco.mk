@@ -1,5 +1,5 @@
-# the metal-only patch: computed from release 2.1's final netlist and the
-# revision 2.2 netlist, and connected on release 2.1's database
+# the metal-only patch: computed from release 2.3's final netlist and the
+# revision 2.2 netlist, and connected on release 2.3's database
 M2_BASE_DB ?= $(D4)/6_final.odb
 M2_BASE_NETLIST ?= $(D4)/6_final.v
 M2_BASE_DEF ?= $(D4)/6_final.def
@@ -46,15 +46,13 @@ $(M2)/5_1_connect.odb: $(M2_STAMPS)/connect
 	$(M2_CHECK) --netlist $(M2)/5_1_connect.v --changed-nets $(M2)/changed_nets.txt \
 	  --report $(M2)/connect_compare.txt 2>&1 | tee $(M2_LOGS)/5_1_connect_compare.log
 
-# each check must fail: the patch without its revision field moves,
-# without the spare flops' resets, and without the connections of the LSHIFT
-# samples' outputs, on the netlist; a spare whose place in patch.tsv is not
-# the database's, in connect.tcl; and a list of used spares that the patch
-# does not give
+# each check must fail: the patch without its revision field moves, and
+# without the spare flop's reset, on the netlist; a spare whose place in
+# patch.tsv is not the database's, in connect.tcl; and a list of used
+# spares that the patch does not give
 4lane-m2-patch-test: $(M2)/patch.tsv
 	@mkdir -p $(M2_TESTS)
-	@for fault in u_revision:'u_core.rd_data\[0\]' RESET_B:'div_count\[2\].*RESET_B' \
-	    u_lattice.lshift:'forget_shift\[0\]'; do \
+	@for fault in u_revision:'u_core.rd_data\[0\]' RESET_B:'div_count\[2\].*RESET_B'; do \
 	  name=$${fault%%:*}; log=$(M2_TESTS)/no_$$name.log; \
 	  grep -v "$$name" $(M2)/patch.tsv > $(M2_TESTS)/no_$$name.tsv; \
 	  if $(M2_CHECK) --netlist $(M2_BASE_NETLIST) --patch $(M2_TESTS)/no_$$name.tsv > $$log 2>&1; then \

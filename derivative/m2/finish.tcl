@@ -4,7 +4,7 @@ set_thread_count 6
 load_views
 read_db $build_dir/5_2_route.odb
 
-# release 2.1 placed its fill cells, and no cell may be added, so the
+# release 2.3 placed its fill cells, and no cell may be added, so the
 # database is written as it stands
 with_output_to_variable placement_check {
   check_placement -verbose

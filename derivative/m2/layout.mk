@@ -111,8 +111,8 @@ M2_ROUTE_TESTS := $(M2)/tests/route
 	done
 
 # the kit's DRC deck, density aside, on a clip of the changed region of
-# release 2.2 and on the same clip of release 2.1: every marker of 2.2 must
-# be one of 2.1's, since the clip's own edges give the same markers in both
+# release 2.4 and on the same clip of release 2.3: every marker of 2.4 must
+# be one of 2.3's, since the clip's own edges give the same markers in both
 M2_DRC_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 M2_DRC_DIR := $(M2)/drc_clip
 

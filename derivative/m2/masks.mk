@@ -1,4 +1,4 @@
-# mask change list: release 2.2's GDS against release 2.1's, layer by
+# mask change list: release 2.4's GDS against release 2.3's, layer by
 # layer. Both files are read as they stand, so the target builds neither.
 MASKS_BASE ?= build/rnc_chip_4lane/6_final.gds
 MASKS_NEW ?= build/rnc_chip_4lane_m2/6_final.gds
@@ -6,7 +6,7 @@ MASKS_OUT ?= build/rnc_chip_4lane_m2/masks.txt
 MASKS_TESTS := build/rnc_chip_4lane_m2/tests/masks
 MASKS_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 MASKS := klayout -zz -r derivative/m2/masks.py -rd layers=$(MASKS_LAYERS) -rd threads=4 \
-  -rd base_label=2.1 -rd new_label=2.2
+  -rd base_label=2.3 -rd new_label=2.4
 
 .PHONY: 4lane-m2-masks 4lane-m2-masks-test
 
@@ -14,7 +14,7 @@ MASKS := klayout -zz -r derivative/m2/masks.py -rd layers=$(MASKS_LAYERS) -rd th
 	@mkdir -p $(dir $(MASKS_OUT))
 	$(MASKS) -rd base=$(MASKS_BASE) -rd new=$(MASKS_NEW) -rd out=$(MASKS_OUT)
 
-# the comparison must fail on a copy of release 2.1's GDS with one standard
+# the comparison must fail on a copy of release 2.3's GDS with one standard
 # cell moved by 2 um, naming the base layers, and on a truncated GDS, a GDS
 # without the top cell and one whose top cell is empty
 4lane-m2-masks-test:

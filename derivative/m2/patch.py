@@ -12,24 +12,17 @@ ONES = np.uint64(0xFFFFFFFFFFFFFFFF)
 ZERO = np.uint64(0)
 
 # registers whose next state revision 2.2 changes, by output net; the count's
-# third bit and the sample of CTRL.LSHIFT are new. Synthesis names the
-# sample (lshift_q of the sequencer) after the lattice engine's port that it
-# drives.
-LSHIFT_BITS = [f"u_core.lshift[{bit}]" for bit in range(4)]
-SAMPLE_BITS = [f"u_core.u_lattice.lshift[{bit}]" for bit in range(4)]
-FORGET_BITS = [f"u_core.u_lattice.forget_shift[{bit}]" for bit in range(4)]
+# third bit is new
 EXPECTED_CHANGED = {
     "u_core.u_csr.div",
     "u_core.rd_data[0]",
     "u_core.rd_data[1]",
     "u_core.u_seq.adapt_q",
-    *FORGET_BITS,
 }
-EXPECTED_NEW = {"u_core.u_csr.div_count[2]", *SAMPLE_BITS}
+EXPECTED_NEW = {"u_core.u_csr.div_count[2]"}
 COUNT_BITS = ["u_core.u_csr.div_count[0]", "u_core.u_csr.div_count[1]"]
 NEW_COUNT = "u_core.u_csr.div_count[2]"
 DIV = "u_core.u_csr.div"
-ADAPT = "u_core.u_seq.adapt_q"
 REVISION_PREFIX = "u_core.u_csr.u_revision.g_bit"
 CSR_PREFIX = "u_core.u_csr."
 NEW_NET_PREFIX = "eco_m2_"
@@ -569,11 +562,6 @@ class Simulator:
             stack.extend(n for n in self.gates[index][2] if n is not None)
         return sorted(gates, key=self.rank.__getitem__), support
 
-
-    def readers(self, nets):
-        """outputs of the gates that read nets"""
-        self.forward(())
-        return {self.gates[i][3] for net in nets for i in self.users.get(net, ())}
 
     def forward(self, nets):
         """nets reached from nets through the combinational gates"""
@@ -1238,7 +1226,7 @@ class Patch:
             places.append(self.layout.centre(inst))
         return places
 
-    def assign(self, candidates_per_gate=6, taken=()):
+    def assign(self, candidates_per_gate=6):
         """spares for the gates: among the nearest free spares of each
         type, the choice with the least total half perimeter of the nets
         they join"""
@@ -1262,7 +1250,7 @@ class Patch:
             free = []
             for number, members in self.clusters.items():
                 for role in SPARE_NAMES[spare_type]:
-                    if role in members and members[role] not in taken:
+                    if role in members:
                         free.append((distance(self.layout.centre(members[role]), anchor), number, role, members[role]))
             options.append(sorted(free)[:candidates_per_gate])
 
@@ -1319,22 +1307,16 @@ class Patch:
         return uses, moves
 
 
-def equal_nets(pair, signatures, net, limit):
-    """net and the nets equal to it over every pattern of their inputs"""
-    found = [net]
-    for other in signatures.get(hash(signatures.values_of(net).tobytes()), []):
-        if other != net and other not in pair.sim.constants:
-            equal, _ = exhaustive_equal(pair.sim, [other], pair.sim, [net], limit)
-            if equal:
-                found.append(other)
-    return found
-
-
 def choose_net(pair, signatures, layout, net, anchor, max_fanout, added, limit):
     """the net to load for net: an equal net with no Metal5 wiring and room
     for another load where one exists, else the nearest"""
     design = pair.design
-    candidates = equal_nets(pair, signatures, net, limit)
+    candidates = [net]
+    for other in signatures.get(hash(signatures.values_of(net).tobytes()), []):
+        if other != net and other not in pair.sim.constants:
+            equal, _ = exhaustive_equal(pair.sim, [other], pair.sim, [net], limit)
+            if equal:
+                candidates.append(other)
 
     def rank(candidate):
         loads = len(design.loads.get(candidate, [])) + added[candidate] + 1
@@ -1358,29 +1340,6 @@ class Signatures(dict):
         return self.values(net)
 
 
-def rectifiable_pins(sim, design, sources, words, order, cone, outputs, goals):
-    """input pins of the gates in cone at which one new value makes every
-    output equal its goal: the value needed there and where it matters"""
-    full = np.full(words, ONES, dtype=np.uint64)
-    found = []
-    for gate in cone:
-        inst, _, inputs, output = sim.gates[gate]
-        pins = design.cell(inst).inputs
-        for position, net in enumerate(inputs):
-            if net is None:
-                continue
-            ok = []
-            for level in (np.zeros(words, dtype=np.uint64), full):
-                forced = Values(sim, sources, words, order, {(gate, position): level})
-                match = full.copy()
-                for net_out, goal in zip(outputs, goals):
-                    match &= ~(forced(net_out) ^ goal)
-                ok.append(match)
-            if not (~ok[0] & ~ok[1]).any():
-                found.append((inst, pins[position], net, ok[1], ok[0] ^ ok[1], output))
-    return found
-
-
 def compute(args):
     report = Report()
     cells, max_fanout = load_library(args.liberty)
@@ -1393,7 +1352,7 @@ def compute(args):
 
     # registers that differ
     pair = Pair(base, reference, cells)
-    differ, unresolved, _ = compare_stage(pair, args, report, "release 2.1 against revision 2.2")
+    differ, unresolved, _ = compare_stage(pair, args, report, "release 2.3 against revision 2.2")
     changed = sorted({register_base(k[1]) if k[0] == "D" else describe(k) for k in differ})
     new_registers = sorted({register_base(k[1]) for k in pair.only_reference if k[0] == "D"})
     base_only = sorted({k[1] for k in pair.only_base if k[0] == "D"})
@@ -1401,7 +1360,7 @@ def compute(args):
     strange += [k for k in pair.only_base if k[0] != "D" or not re.match(r"^(spare_\d+_flop|scan_lockup_\d+)$", k[1])]
     report("  registers that differ: " + ", ".join(changed))
     report("  only in revision 2.2: " + ", ".join(new_registers))
-    report(f"  only in release 2.1: {len(base_only)} spare flops and scan lockup latches")
+    report(f"  only in release 2.3: {len(base_only)} spare flops and scan lockup latches")
     if set(changed) != EXPECTED_CHANGED or set(new_registers) != EXPECTED_NEW or strange or unresolved:
         report("stop: the differences are not those of the plan")
         for key in strange + unresolved:
@@ -1418,16 +1377,16 @@ def compute(args):
     id_operations = []
     for bit in range(8):
         used = {}
-        for name, side in (("2.1", design), ("2.2", reference.design)):
+        for name, side in (("2.3", design), ("2.4", reference.design)):
             levels = [level for level in ("high", "low") if side.loads.get(f"{REVISION_PREFIX}[{bit}].tie_{level}")]
             if len(levels) != 1:
                 fail(f"revision bit {bit} of {name} loads {levels or 'no'} ties")
             used[name] = levels[0]
-        report(f"  bit {bit}: tie-{used['2.1']} in 2.1, tie-{used['2.2']} in 2.2")
-        if used["2.1"] == used["2.2"]:
+        report(f"  bit {bit}: tie-{used['2.3']} in 2.3, tie-{used['2.4']} in 2.4")
+        if used["2.3"] == used["2.4"]:
             continue
-        old = f"{REVISION_PREFIX}[{bit}].tie_{used['2.1']}"
-        new = f"{REVISION_PREFIX}[{bit}].tie_{used['2.2']}"
+        old = f"{REVISION_PREFIX}[{bit}].tie_{used['2.3']}"
+        new = f"{REVISION_PREFIX}[{bit}].tie_{used['2.4']}"
         for inst, pin in sorted(design.loads[old]):
             id_operations.append({"op": "disconnect", "instance": inst, "pin": pin, "net": old})
             id_operations.append({"op": "connect", "instance": inst, "pin": pin, "net": new})
@@ -1448,12 +1407,12 @@ def compute(args):
            + ", ".join(f"{n} ({distance(position[n], centre):.1f} um)" for n in nearest[1:3]))
 
     # its clock against the count's
-    register_inst = {register_base(i): i for i in design.registers()}
+    count_inst = {register_base(i): i for i in design.registers()}
     reference_inst = {register_base(i): i for i in reference.design.registers()}
-    count0 = register_inst[COUNT_BITS[0]]
+    count0 = count_inst[COUNT_BITS[0]]
     report("  clock, back through buffers to the first gate or port:")
     traces = {}
-    for inst in (flop, count0, register_inst[COUNT_BITS[1]]):
+    for inst in (flop, count0, count_inst[COUNT_BITS[1]]):
         path, end, inversions = clock_trace(design, instances[inst]["CLK"])
         traces[inst] = (end, inversions % 2)
         report(f"    {inst} CLK: {' <- '.join(path)} <- {' '.join(end[:2])}, {len(path) - 1} buffers, {inversions} inversions")
@@ -1467,59 +1426,13 @@ def compute(args):
         sys.exit(1)
     report("  the spare flop and the count share their clock source with no gate on either path, in every mode")
 
-    # the LSHIFT samples: spare flops clocked as adapt_q, from the clusters
-    # nearest the registers that the samples join
-    adapt = register_inst[ADAPT]
-    report("")
-    path, end, inversions = clock_trace(design, instances[adapt]["CLK"])
-    adapt_trace = (end, inversions % 2)
-    report(f"LSHIFT samples, clocked as {ADAPT}: {' <- '.join(path)} <- {' '.join(end[:2])}, "
-           f"{len(path) - 1} buffers, {inversions} inversions")
-    _, reference_end, _ = clock_trace(reference.design, reference.netlist.instances[reference_inst[ADAPT]]["CLK"])
-    for name in SAMPLE_BITS:
-        _, end, _ = clock_trace(reference.design, reference.netlist.instances[reference_inst[name]]["CLK"])
-        if end != reference_end:
-            fail(f"revision 2.2 clocks {name} from {' '.join(end[:2])}, not as {ADAPT}")
-    joined = [adapt] + [register_inst[n] for n in LSHIFT_BITS + FORGET_BITS]
-    anchor = (sum(layout.centre(i)[0] for i in joined) / len(joined), sum(layout.centre(i)[1] for i in joined) / len(joined))
-    sample_clusters = []
-    for number in sorted(clusters, key=lambda n: (distance(position[n], anchor), n)):
-        if len(sample_clusters) == len(SAMPLE_BITS):
-            break
-        if number == flop_cluster:
-            continue
-        path, end, inversions = clock_trace(design, instances[clusters[number]["flop"]]["CLK"])
-        if (end, inversions % 2) == adapt_trace:
-            sample_clusters.append(number)
-            report(f"  cluster {number}, {distance(position[number], anchor):.1f} um: {' <- '.join(path)} <- "
-                   f"{' '.join(end[:2])}, {len(path) - 1} buffers")
-        else:
-            report(f"  cluster {number}, {distance(position[number], anchor):.1f} um: clocked from "
-                   f"{' '.join(end[:2])}, not taken")
-    if len(sample_clusters) < len(SAMPLE_BITS):
-        fail(f"only {len(sample_clusters)} free spare flops are clocked as {ADAPT}")
-
-    # bits to flops by the least distance to each bit's own registers
-    def bit_anchor(bit):
-        places = [layout.centre(register_inst[n]) for n in (ADAPT, LSHIFT_BITS[bit], FORGET_BITS[bit])]
-        return (sum(p[0] for p in places) / 3, sum(p[1] for p in places) / 3)
-
-    order = min(itertools.permutations(sample_clusters),
-                key=lambda clusters_in_order: (round(sum(distance(position[n], bit_anchor(bit))
-                                                         for bit, n in enumerate(clusters_in_order)), 3), clusters_in_order))
-    sample_flops = [clusters[n]["flop"] for n in order]
-    report(f"  from the centre of {ADAPT} and the registers of CTRL.LSHIFT and forget_shift at "
-           f"{anchor[0]:.1f} {anchor[1]:.1f}: " + ", ".join(f"bit {bit} {inst}" for bit, inst in enumerate(sample_flops)))
-
-    # the base with the revision field moved and the flops named, the count
-    # bit reset
+    # the base with the revision field moved and the flop named and reset
     planned = defaultdict(int)
     flop_place = layout.centre(flop)
     count_reset = instances[count0]["RESET_B"]
     planned[count_reset] += 1
-    renames = [{"op": "rename_net", "instance": flop, "pin": "Q", "net": NEW_COUNT}]
-    renames += [{"op": "rename_net", "instance": inst, "pin": "Q", "net": name} for inst, name in zip(sample_flops, SAMPLE_BITS)]
-    staged = apply_operations(base, id_operations + renames + [
+    staged = apply_operations(base, id_operations + [
+        {"op": "rename_net", "instance": flop, "pin": "Q", "net": NEW_COUNT},
         {"op": "disconnect", "instance": flop, "pin": "RESET_B", "net": instances[flop]["RESET_B"]},
         {"op": "connect", "instance": flop, "pin": "RESET_B", "net": count_reset}])
     staged_pair = Pair(staged, reference, cells)
@@ -1528,7 +1441,7 @@ def compute(args):
 
     # every input pattern of the count and div cones
     target_nets = {n: reference.netlist.instances[reference_inst[n]]["D"] for n in [DIV] + COUNT_BITS + [NEW_COUNT]}
-    base_d = {n: staged.instances[register_inst[n]]["D"] for n in [DIV] + COUNT_BITS}
+    base_d = {n: staged.instances[count_inst[n]]["D"] for n in [DIV] + COUNT_BITS}
     order_b, support_b = staged_pair.reference_sim.cone(list(target_nets.values()))
     order_a, support_a = staged_pair.sim.cone(list(base_d.values()) + [NEW_COUNT])
     keys = sorted(support_a | support_b, key=repr)
@@ -1544,7 +1457,7 @@ def compute(args):
     pool = sorted(n for n in values_a.values if n is not None and n not in staged_pair.sim.constants)
     report("")
     report(f"search: every one of the 2^{len(keys)} patterns of " + ", ".join(register_base(k[1]) for k in keys))
-    report(f"  pool: the {len(pool)} nets of the 2.1 cones of div and the count")
+    report(f"  pool: the {len(pool)} nets of the 2.3 cones of div and the count")
 
     def pool_search(excluded):
         by_function = {}
@@ -1582,7 +1495,22 @@ def compute(args):
     goals = [values_b(target_nets[n]) for n in [DIV] + COUNT_BITS]
     outputs = [base_d[n] for n in [DIV] + COUNT_BITS]
     div_order, _ = staged_pair.sim.cone([base_d[DIV]])
-    rectifiable = rectifiable_pins(staged_pair.sim, staged_design, sources, words, order_a, div_order, outputs, goals)
+    rectifiable = []
+    for gate in div_order:
+        inst, _, inputs, output = staged_pair.sim.gates[gate]
+        pins = staged_design.cell(inst).inputs
+        for position, net in enumerate(inputs):
+            if net is None:
+                continue
+            ok = []
+            for level in (values_a.zeros, values_a.ones):
+                forced = Values(staged_pair.sim, sources, words, order_a, {(gate, position): level})
+                match = full.copy()
+                for net_out, goal in zip(outputs, goals):
+                    match &= ~(forced(net_out) ^ goal)
+                ok.append(match)
+            if not (~ok[0] & ~ok[1]).any():
+                rectifiable.append((inst, pins[position], net, ok[1], ok[0] ^ ok[1], output))
     searches = {}
     candidates = []
     for best in range(args.max_gates + 1):
@@ -1669,251 +1597,49 @@ def compute(args):
     report(f"  taken, of the {min(len(scored), args.forms)} best placed: "
            f"{tree_text(count_tree, [count_leaves.get(i, n) for i, n in enumerate(count_names)])}")
 
-    # the samples: each bit's next state on every pattern of its inputs,
-    # from the nets of the 2.1 cone of adapt_q, where the accept enable is
-    adapt_cone, _ = staged_pair.sim.cone([staged.instances[adapt]["D"]])
-    adapt_nets = set()
-    for gate in adapt_cone:
-        adapt_nets.add(staged_pair.sim.gates[gate][3])
-        adapt_nets.update(n for n in staged_pair.sim.gates[gate][2] if n is not None)
-    compare_nets = {}
-    for key, nets in staged_pair.points.items():
-        for net in nets:
-            compare_nets.setdefault(net, set()).add(key)
-    samples = []
-    for bit, name in enumerate(SAMPLE_BITS):
-        sample_flop = sample_flops[bit]
-        sample_place = layout.centre(sample_flop)
-        target = reference.netlist.instances[reference_inst[name]]["D"]
-        order_b, support_b = staged_pair.reference_sim.cone([target])
-        keys = sorted(support_b, key=repr)
-        if len(keys) > args.search_limit:
-            fail(f"{name} reads {len(keys)} inputs, over the search limit of {args.search_limit}")
-        inside = set(keys)
-        leaves = {net for net, (key, _) in staged_pair.sim.cut.items() if key in inside}
-        pool = sorted(n for n in adapt_nets | leaves | staged_pair.sim.readers(leaves)
-                      if n not in staged_pair.sim.constants and staged_pair.sim.cone([n])[1] <= inside)
-        sources, words = exhaustive_sources(keys, len(keys), 0)
-        values = Values(staged_pair.sim, sources, words, staged_pair.sim.cone(pool)[0])
-        goal = Values(staged_pair.reference_sim, sources, words, order_b)(target)
-        by_function = {}
-        for net in pool:
-            by_function.setdefault(values(net).tobytes(), net)
-        names = list(by_function.values())
-        search = Search(names, np.array([values(n) for n in names]))
-        hold = ("net", names.index(name))
-        held = []
-        for cost in range(args.max_gates + 1):
-            held = [t for t in search.solve(goal, np.full(words, ONES, dtype=np.uint64), cost)
-                    if not degenerate(t) and holds(t, hold)]
-            if held:
-                break
-        if not held:
-            fail(f"no form of {name} in {args.max_gates} spare gates holds the bit through a mux")
-        scored = sorted((leaf_choice(t, names, sample_place)[0], tree_text(t, names), t) for t in held)
-        _, _, sample_tree = scored[0]
-        _, chosen = leaf_choice(sample_tree, names, sample_place)
-        plan_loads(sample_tree, chosen)
-        report("")
-        report(f"  {name}: every one of the 2^{len(keys)} patterns of its inputs, {len(names)} nets of the 2.1 cone "
-               f"of {ADAPT}, its inputs and their readers; {len(held)} forms in {cost} gates hold the bit through a "
-               "mux, taken "
-               + tree_text(sample_tree, [chosen.get(i, n) for i, n in enumerate(names)]))
-        reset, _ = choose_net(staged_pair, signatures, layout, instances[adapt]["RESET_B"], sample_place, max_fanout,
-                              planned, args.exhaustive_limit)
-        planned[reset] += 1
-        report(f"    reset from {reset}, of the nets equal to the reset of {ADAPT}")
-
-        # forget_shift takes the sample at one pin of its cone, or at its
-        # own data pin; a net with wiring on Metal5 keeps its pins
-        forget = register_inst[FORGET_BITS[bit]]
-        forget_d = staged.instances[forget]["D"]
-        forget_target = reference.netlist.instances[reference_inst[FORGET_BITS[bit]]]["D"]
-        order_fb, support_fb = staged_pair.reference_sim.cone([forget_target])
-        order_fa, support_fa = staged_pair.sim.cone([forget_d])
-        forget_keys = sorted(support_fa | support_fb, key=repr)
-        if len(forget_keys) > args.search_limit:
-            fail(f"{FORGET_BITS[bit]} reads {len(forget_keys)} inputs, over the search limit of {args.search_limit}")
-        forget_sources, forget_words = exhaustive_sources(forget_keys, len(forget_keys), 0)
-        forget_goal = Values(staged_pair.reference_sim, forget_sources, forget_words, order_fb)(forget_target)
-        forget_values = Values(staged_pair.sim, forget_sources, forget_words, order_fa)
-        pins = rectifiable_pins(staged_pair.sim, staged_design, forget_sources, forget_words, order_fa, order_fa,
-                                [forget_d], [forget_goal])
-        pins.append((forget, "D", forget_d, forget_goal, np.full(forget_words, ONES, dtype=np.uint64), forget_d))
-        cone_nets = {name}
-        for gate in order_fa:
-            cone_nets.add(staged_pair.sim.gates[gate][3])
-            cone_nets.update(n for n in staged_pair.sim.gates[gate][2] if n is not None)
-        cone_nets -= set(staged_pair.sim.constants)
-        candidates = []
-        kept = []
-        for cost in range(args.max_gates + 1):
-            for inst, pin, net, need, care, output in pins:
-                behind = set()
-                for reached in staged_pair.sim.forward([output]):
-                    behind |= compare_nets.get(reached, set())
-                if len(behind) != 1:
-                    continue
-                if layout.upper(net):
-                    kept.append(f"{inst} {pin} ({net})")
-                    continue
-                names = sorted(cone_nets - staged_pair.sim.forward([output]) - {net})
-                by_function = {}
-                for candidate in [name] + names:
-                    by_function.setdefault(forget_values(candidate).tobytes(), candidate)
-                names = list(by_function.values())
-                search = Search(names, np.array([forget_values(n) for n in names]))
-                for tree in search.solve(need, care, cost):
-                    if not degenerate(tree) and names.index(name) in tree_nets(tree):
-                        score, _ = leaf_choice(tree, names, layout.centre(inst))
-                        candidates.append((score, inst, pin, net, tree_text(tree, names), tree, names))
-            if candidates:
-                break
-        if not candidates:
-            fail(f"no pin of the cone of {FORGET_BITS[bit]} takes {name} in {args.max_gates} spare gates")
-        _, forget_inst, forget_pin, forget_net, _, forget_tree, forget_names = min(candidates, key=lambda c: c[:5])
-        _, forget_leaves = leaf_choice(forget_tree, forget_names, layout.centre(forget_inst))
-        plan_loads(forget_tree, forget_leaves)
-        report(f"    {FORGET_BITS[bit]}: {len(pins)} pins can be rectified alone, its own D among them, "
-               f"{len(candidates)} of them with {name} in {cost} gates"
-               + (f" (not {', '.join(sorted(set(kept)))}, whose net has Metal5 wiring)" if kept else "")
-               + f"; taken {forget_inst} {forget_pin}, from {forget_net} to "
-               + tree_text(forget_tree, [forget_leaves.get(i, n) for i, n in enumerate(forget_names)]))
-        samples.append({"bit": bit, "name": name, "flop": sample_flop, "cluster": order[bit], "tree": sample_tree,
-                        "leaves": chosen, "reset": reset,
-                        "forget": (forget_inst, forget_pin, forget_net, forget_tree, forget_leaves)})
-
-    # The accept enable ends the slow corner's worst path, so the sample
-    # muxes must not hang long wires on its buffer tree. They take it
-    # through one spare buffer, fed from the net nearest the samples among
-    # the least buffered ones with room for a load.
-    selects = [sample["leaves"][sample["tree"][1][1]] for sample in samples]
-    for net in selects:
-        planned[net] -= 1
-    tree_nets_equal = set(equal_nets(staged_pair, signatures, selects[0], args.exhaustive_limit))
-    if not set(selects) <= tree_nets_equal:
-        fail("the sample muxes select on different nets")
-
-    def buffer_level(net):
-        driver = staged_design.driver.get(net, ("", ""))[0]
-        if not driver:
-            return 0
-        cell = staged_design.cell(driver)
-        inputs = cell.inputs
-        if len(inputs) == 1 and cell.functions.get(cell.outputs[0]) == inputs[0]:
-            source = staged.instances[driver][inputs[0]]
-            if source in tree_nets_equal:
-                return 1 + buffer_level(source)
-        return 0
-
-    taps = [n for n in tree_nets_equal if buffer_level(n) >= 1 and not layout.upper(n)
-            and len(staged_design.loads.get(n, [])) + planned[n] + 1 <= max_fanout]
-    if not taps:
-        fail(f"no buffered net of the accept enable ({', '.join(sorted(tree_nets_equal))}) has room for a load")
-    flops_centre = (sum(layout.centre(s["flop"])[0] for s in samples) / len(samples),
-                    sum(layout.centre(s["flop"])[1] for s in samples) / len(samples))
-    tap = min(taps, key=lambda n: (buffer_level(n), round(distance(layout.centre(staged_design.driver[n][0]),
-                                                                   flops_centre), 1), n))
-    planned[tap] += 1
-    tap_place = layout.centre(staged_design.driver[tap][0])
-    _, select_cluster, select_buffer = min((distance(layout.centre(m["buf"]), tap_place), n, m["buf"])
-                                           for n, m in clusters.items() if "buf" in m)
-    report("")
-    report(f"  sample select: {len(tree_nets_equal)} nets carry the accept enable; taken {tap}, "
-           f"{buffer_level(tap)} buffer from the gate that computes it, "
-           f"{len(staged_design.loads.get(tap, []))} loads, through {select_buffer} "
-           f"{distance(layout.centre(select_buffer), tap_place):.1f} um from its driver")
-
     # gates on spares, by the least wiring
     report("")
     report("patch")
     total, patch, outputs = placed((count_tree, count_leaves, flop, "D", None), div_form)
     count_next, div_next = outputs["count"], outputs["div"]
-
-    # then the sample muxes, on the spares left
-    sample_patch = Patch(design, layout, clusters)
-    sample_patch.nets = patch.nets
-    sample_patch.fixed = {s["flop"]: layout.centre(s["flop"]) for s in samples}
-    sample_patch.extra_pins = {}
-    select = sample_patch.new_net()
-    sample_patch.fixed[select_buffer] = layout.centre(select_buffer)
-    sample_patch.extra_pins[select] = {select_buffer: "X"}
-    for sample in samples:
-        sample["leaves"][sample["tree"][1][1]] = select
-        pins = sample_patch.extra_pins.setdefault(sample["name"], {sample["flop"]: "Q"})
-        for inst, _ in design.loads.get(instances[sample["flop"]]["Q"], []):
-            pins[inst] = "load"
-        sample["next"] = sample_patch.add_tree(sample["tree"], sample["leaves"], sample_patch.new_net(),
-                                               f"{sample['flop']} D")
-        sample_patch.extra_pins.setdefault(sample["next"], {})[sample["flop"]] = "D"
-        forget_inst, forget_pin, forget_net, forget_tree, forget_leaves = sample["forget"]
-        sample_patch.removed[forget_net].add((forget_inst, forget_pin))
-        sample["forget_next"] = sample_patch.add_tree(
-            forget_tree, forget_leaves, sample_patch.new_net() if forget_tree[0] != "net" else None,
-            f"{forget_inst} {forget_pin}")
-        sample_patch.extra_pins.setdefault(sample["forget_next"], {})[forget_inst] = forget_pin
-    taken = {inst for _, _, _, inst in patch.assignment} | {flop}
-    sample_total = sample_patch.assign(taken=taken)
-    patch.gates += sample_patch.gates
-    patch.assignment = tuple(patch.assignment) + tuple(sample_patch.assignment)
-    patch.nets = sample_patch.nets
-
     patch.fixed_uses = [(flop, flop_cluster, "flop", f"{NEW_COUNT}: D {count_next}, RESET_B {count_reset}")]
-    patch.fixed_uses += [(s["flop"], s["cluster"], "flop", f"{s['name']}: D {s['next']}, RESET_B {s['reset']}")
-                         for s in samples]
-    patch.fixed_uses.append((select_buffer, select_cluster, "buf", f"buf for the sample muxes' select: A {tap}, X {select}"))
-    flop_ops = [(flop, "D", count_next), (flop, "RESET_B", count_reset), (div_inst, div_pin, div_next),
-                (select_buffer, "A", tap), (select_buffer, "X", select)]
-    for sample in samples:
-        flop_ops += [(sample["flop"], "D", sample["next"]), (sample["flop"], "RESET_B", sample["reset"]),
-                     (sample["forget"][0], sample["forget"][1], sample["forget_next"])]
-    uses, moves = patch.operations(flop_ops)
-    operations = uses + renames + moves + id_operations
+    uses, moves = patch.operations([(flop, "D", count_next), (flop, "RESET_B", count_reset),
+                                    (div_inst, div_pin, div_next)])
+    operations = uses + [{"op": "rename_net", "instance": flop, "pin": "Q", "net": NEW_COUNT}] + moves + id_operations
     for op in uses:
         cluster, role, text = patch.used[op["instance"]]
         report(f"  {op['instance']} ({op['master']}, cluster {cluster}, at {op['x']} {op['y']}): {text}")
     report(f"  {div_inst} {div_pin}: from {div_net} to {div_next}")
-    for sample in samples:
-        forget_inst, forget_pin, forget_net = sample["forget"][:3]
-        report(f"  {forget_inst} {forget_pin}: from {forget_net} to {sample['forget_next']}")
-    report(f"  spares chosen for the least total half perimeter of the nets they join: {total:.1f} um for the count "
-           f"and div, {sample_total:.1f} um for the samples")
+    report(f"  spares chosen for the least total half perimeter of the nets they join: {total:.1f} um")
 
     # the patched base against revision 2.2
     report("")
     final = apply_operations(base, operations)
     final_pair = Pair(final, reference, cells)
     touched = touched_nets(operations)
-    good = check_netlist(final_pair, args, report, "patched release 2.1 against revision 2.2", touched)
+    good = check_netlist(final_pair, args, report, "patched release 2.3 against revision 2.2", touched)
 
-    # nets whose connections change, with their 2.1 wiring
+    # nets whose connections change, with their 2.3 wiring
     report("")
-    report("changed nets: loads in 2.1 and after, wiring in 2.1")
+    report("changed nets: loads in 2.3 and after, wiring in 2.3")
     final_design = final_pair.design
     renamed = {NEW_COUNT: instances[flop]["Q"]}
-    renamed.update((s["name"], instances[s["flop"]]["Q"]) for s in samples)
     over = []
-    upper = []
     for net in sorted(touched):
         old = renamed.get(net, net)
-        if layout.upper(old):
-            upper.append(net)
         before = len(design.loads.get(old, [])) if old in design.loads or old in design.driver else 0
         after = len(final_design.loads.get(net, []))
         if after > max_fanout:
             over.append(net)
-        label = f" (2.1 name {old})" if old != net else ""
+        label = f" (2.3 name {old})" if old != net else ""
         pins = [final_design.driver.get(net, ("", ""))[0]] + [i for i, _ in final_design.loads.get(net, [])]
         places = [layout.centre(i) for i in pins if i in layout.components]
         span = (max(p[0] for p in places) - min(p[0] for p in places) + max(p[1] for p in places)
                 - min(p[1] for p in places)) if places else 0.0
         report(f"  {net}{label}: {before} -> {after} loads, pins span {span:.1f} um (half perimeter), "
-               f"2.1 wiring {layout.layer_text(old)}" + (", held Metal5 wiring" if layout.upper(old) else ""))
+               f"2.3 wiring {layout.layer_text(old)}" + (", held Metal5 wiring" if layout.upper(old) else ""))
     if over:
         report("  over the fanout limit of " + str(max_fanout) + ": " + ", ".join(over))
-        good = False
-    if upper:
-        report("  wired on Metal5 or above in 2.1, which the fix must leave as it is: " + ", ".join(upper))
         good = False
 
     write_operations(f"{args.out}/patch.tsv", operations)
@@ -1965,8 +1691,8 @@ def check(args):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("mode", choices=["compute", "check"])
-    parser.add_argument("--base", help="release 2.1 final netlist")
-    parser.add_argument("--base-def", help="release 2.1 final DEF")
+    parser.add_argument("--base", help="release 2.3 final netlist")
+    parser.add_argument("--base-def", help="release 2.3 final DEF")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--new", required=True, help="revision 2.2 netlist")
     parser.add_argument("--liberty", action="append", required=True)

@@ -53,15 +53,15 @@ $(M2)/1_synth.v: $(M2_STAMPS)/synth_rtl
 	python3 $(M2_SRC)/model/gen_cases.py --out $(M2)/cases
 	@diff -r -x README.rst $(M2_CASES_REF) $(M2)/cases || { echo "$(M2_CASES_REF) is out of date, run make 4lane-m2-cases"; exit 1; }
 
-# the release 2.1 vectors, whose divergence case sets DIV at the fourth
+# the release 2.3 vectors, whose divergence case sets DIV at the fourth
 # clamped update, must fail the check
 4lane-m2-cases-check-test: $(M2)/src.done
 	@mkdir -p $(M2_LOGS)
 	@log=$(M2_LOGS)/cases_check_test.log; \
 	if $(MAKE) --no-print-directory 4lane-m2-cases-check M2_CASES_REF=tests/cases/4lane > $$log 2>&1; then \
-	  cat $$log; echo "4lane-m2-cases-check passed the release 2.1 vectors"; exit 1; \
+	  cat $$log; echo "4lane-m2-cases-check passed the release 2.3 vectors"; exit 1; \
 	elif grep -q '^tests/cases/4lane is out of date' $$log && grep -q 'divergence_div_expect.hex' $$log; then \
-	  grep -E '^(diff|Only in|tests/cases)' $$log; echo "4lane-m2-cases-check failed the release 2.1 vectors, as it must"; \
+	  grep -E '^(diff|Only in|tests/cases)' $$log; echo "4lane-m2-cases-check failed the release 2.3 vectors, as it must"; \
 	else \
 	  tail -20 $$log; echo "4lane-m2-cases-check did not run"; exit 1; \
 	fi

@@ -6,7 +6,7 @@ module tb_spi_csr;
   localparam realtime FAST = 100.0;
   localparam realtime SLOW = 2000.0;
   localparam realtime RESET_LENGTH = 2000.0;
-  localparam logic [31:0] CHIP_ID = 32'h524E_4301;
+  localparam logic [31:0] CHIP_ID = 32'h524E_4304;
   localparam logic [31:0] FRAMES_VALUE = 32'h1234_5678;
   localparam logic [31:0] UCYCLES_VALUE = 32'h0000_1ABC;
 
