@@ -782,12 +782,12 @@ the three-lane parts (0x524E43).
      - 0x524E44
      - no
    * - [7:4]
-     - base-layer release
+     - release, major
      - 0x2
      - 0x2
      - yes
    * - [3:0]
-     - metal revision
+     - release, minor
      - 0x3
      - 0x4
      - yes
@@ -813,8 +813,8 @@ things differ:
   by a write of 1 to ``STATUS[7]``, goes on counting while ``DIV`` is set,
   and is left as it is by a frame that is dropped or not started. The cases
   that meet in one cycle are in Requests that meet.
-- ``ID`` reads 0x524E4424: base-layer release 2 in bits [7:4] as in release
-  2.3, and metal revision 4 in bits [3:0] (Identifier from release 2.1).
+- ``ID`` reads 0x524E4424: major release 2 in bits [7:4] as in release
+  2.3, and minor release 4 in bits [3:0] (Identifier from release 2.1).
 
 For the same setup and frames the speaker words, clamps, coefficients and
 lattice state equal those of release 2.3 until release 2.3 sets ``DIV``.

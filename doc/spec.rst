@@ -633,7 +633,7 @@ in ``csr`` as ``u_revision``, which holds one ``sg13g2_tiehi`` and one
 ``sg13g2_tielo`` for every bit. The parameter ``REVISION`` connects each bit
 to the output of one of its two cells, and the output of the other cell is
 left open. All eight bits are metal-programmable. The high nibble is the
-base-layer release and the low nibble the metal revision, 2 and 3 in release
+major and the low nibble the minor release number, 2 and 3 in release
 2.3 (Herblay-RNC interface, Identifier from release 2.1).
 
 The 16 cells carry the keep attribute, so synthesis removes no open cell and
@@ -672,8 +672,8 @@ Revision 2.2
 
 Revision 2.2 is the function of release 2.3 with one change to the
 divergence guard: ``DIV`` rises at the end of the eighth clamped update in
-a row, not the fourth. ``ID`` reads 0x524E4424, with base-layer release 2
-in bits [7:4] and metal revision 4 in bits [3:0]. Everything else, the
+a row, not the fourth. ``ID`` reads 0x524E4424, with major release 2
+in bits [7:4] and minor release 4 in bits [3:0]. Everything else, the
 update schedule, outline, floorplan, pads and clocks included, is release
 2.3's. The rule as the host sees it, with the cases that meet in one cycle,
 is in the interface document (Herblay-RNC interface, Revision 2.2).
