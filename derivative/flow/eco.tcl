@@ -112,8 +112,10 @@ repair_hold_by_mode $eco_hold_margin
 # repair_design leaves some drivers over the Liberty capacitance limit on
 # the extraction, and a later round leaves them too (the second round on
 # the b346cc6 database: _56622_/X at 312 fF and a lane flop's Q at 311 fF
-# against 300 fF, unchanged). Each such driver of drive 1 takes drive 2 of
-# the same function, whose limit is 600 fF; its net and wires stay.
+# against 300 fF, unchanged; every round on the ca0b41c database:
+# place15179/X, a drive 2 buffer, at 606 fF against 600 fF). Each such
+# driver takes the next drive of the same function (1 to 2, 2 to 4, 4 to
+# 8), whose limit is higher; its net and wires stay.
 with_output_to_variable capacitance {
   report_check_types -max_capacitance -violators
 }
@@ -134,15 +136,17 @@ foreach line [split $capacitance \n] {
   }
   set master [[$inst getMaster] getName]
   set bigger NULL
-  if {[regexp {^(.*)_1$} $master -> base]} {
-    set bigger [[ord::get_db] findMaster ${base}_2]
+  set next {1 2 2 4 4 8}
+  if {[regexp {^(.*)_([0-9]+)$} $master -> base drive] && [dict exists $next $drive]} {
+    set drive [dict get $next $drive]
+    set bigger [[ord::get_db] findMaster ${base}_$drive]
   }
   if {$bigger eq "NULL"} {
-    puts "capacitance: $pin ($master) has no drive 2"
+    puts "capacitance: $pin ($master) has no larger drive"
     continue
   }
   $inst swapMaster $bigger
-  puts "capacitance: $pin $master -> ${base}_2"
+  puts "capacitance: $pin $master -> ${base}_$drive"
   incr upsized
 }
 puts "drivers upsized for capacitance: $upsized"
