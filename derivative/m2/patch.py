@@ -17,6 +17,7 @@ EXPECTED_CHANGED = {
     "u_core.u_csr.div",
     "u_core.rd_data[0]",
     "u_core.rd_data[1]",
+    "u_core.rd_data[2]",
     "u_core.u_seq.adapt_q",
 }
 EXPECTED_NEW = {"u_core.u_csr.div_count[2]"}
