@@ -258,6 +258,66 @@ dict for {bit net} $bit_net {
   touch $net
 }
 
+# a register that the patch reads may already drive the Liberty fanout
+# limit of 8, and one more load breaks it; the repair rounds cannot buffer
+# such a net, since its start loads are marked do-not-touch. A buffer then
+# takes the patch loads and as many start loads as bring the register back
+# to 8, those nearest the register, antenna diodes staying on the register's
+# net (on the release 1.3 database: rd_req, wr_addr[0] and wr_valid, each
+# with 8 loads before the patch)
+set fanout_limit 8
+set split 0
+dict for {port name} $source_register {
+  set net [pin_net [find_inst $name] Q]
+  set over [expr {[input_loads $net] - $fanout_limit}]
+  if {$over <= 0} {
+    continue
+  }
+  set driver [find_inst $name]
+  lassign [inst_center $driver] dx dy
+  set patch_loads {}
+  set start_loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[lsearch -exact $new_cells $inst] >= 0} {
+      lappend patch_loads $iterm
+    } elseif {![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+      lassign [inst_center $inst] x y
+      lappend start_loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
+    }
+  }
+  # the buffer is one more load on the register
+  set take [expr {$over + 1 - [llength $patch_loads]}]
+  if {$take < 0} {
+    set take 0
+  }
+  if {$take > [llength $start_loads]} {
+    error "$port: [llength $start_loads] start loads, $take needed to keep the fanout limit"
+  }
+  set moved_loads $patch_loads
+  foreach pair [lrange [lsort -integer -index 0 $start_loads] 0 [expr {$take - 1}]] {
+    lappend moved_loads [lindex $pair 1]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] eco_rev2_fanout_$split]
+  set buffered [odb::dbNet_create $block eco_rev2_fanout_net_$split]
+  incr split
+  lappend new_cells $buffer
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  foreach iterm $moved_loads {
+    $iterm disconnect
+    $iterm connect $buffered
+    puts "fanout: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$net getName] to [$buffered getName]"
+  }
+  touch $net
+  touch $buffered
+  puts "fanout: [$net getName] keeps [input_loads $net] loads, [$buffered getName] takes [input_loads $buffered]"
+}
+puts "fanout buffers: $split"
+
 # place each new cell at the mean of the cells it joins, start cells fixed
 # and new ones moved in turn, so that the patch gathers beside its logic
 proc joined_points {inst} {

@@ -19,11 +19,13 @@ reason = "the five registers of revision 2 are new sinks on leaf nets of the exi
 
 
 # the ECO's own targets
-# the patch is 5 registers and 47 gates, and the extraction of its routes
-# showed no miss, so no repair cell joins them
+# the patch is 5 registers and 46 gates, and three buffers keep the
+# registers it reads to the fanout limit of 8 (rd_req, wr_addr[0] and
+# wr_valid drive 7 or 8 loads on the release 1.3 database); the start cells
+# are do-not-touch, so a repair round could add no other cell
 [[goal]]
 figure = "cells_added"
-max = 52
+max = 54
 
 # every start cell keeps its place, its size and its existence
 [[goal]]
