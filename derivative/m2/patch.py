@@ -920,6 +920,59 @@ def clock_trace(design, net):
         return path, (inst, pin, design.master(inst)), inversions
 
 
+def buffered(design, inst):
+    """the input of a cell whose output equals its one input, else None"""
+    cell = design.cell(inst)
+    inputs = cell.inputs
+    outputs = [pin for pin in cell.functions if cell.functions[pin] == (inputs[0] if len(inputs) == 1 else None)]
+    return inputs[0] if len(inputs) == 1 and outputs else None
+
+
+# the count's reset net, or, where it already has max_fanout loads, the copy
+# of the same reset through buffers nearest the spare flop with a free
+# place: the flop's reset is then the count's, one buffer level apart
+def reset_copy(design, layout, net, place, max_fanout, report):
+    if len(design.loads.get(net, [])) < max_fanout:
+        return net
+    root = net
+    while True:
+        driver = design.driver.get(root)
+        if driver is None or driver[0] == "":
+            break
+        source = buffered(design, driver[0])
+        if source is None:
+            break
+        root = design.netlist.instances[driver[0]][source]
+    copies = []
+    queue = [root]
+    seen = set()
+    while queue:
+        current = queue.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        copies.append(current)
+        for inst, pin in design.loads.get(current, []):
+            if inst and buffered(design, inst) == pin:
+                cell = design.cell(inst)
+                for out, function in cell.functions.items():
+                    if function == pin:
+                        queue.append(design.netlist.instances[inst][out])
+    free = []
+    for copy in copies:
+        driver = design.driver.get(copy)
+        if len(design.loads.get(copy, [])) >= max_fanout or driver is None or driver[0] not in layout.components:
+            continue
+        free.append((distance(layout.centre(driver[0]), place), copy))
+    if not free:
+        fail(f"no copy of reset net {net} with fewer than {max_fanout} loads")
+    chosen = min(free)[1]
+    report(f"  reset: {net} has {len(design.loads[net])} loads, so the flop takes {chosen}, "
+           f"{len(design.loads.get(chosen, []))} loads, driven {min(free)[0]:.1f} um away, "
+           f"of the {len(copies)} nets of the reset tree from {root}")
+    return chosen
+
+
 # search for an implementation in spare gates over existing nets: target on
 # the care set, from a pool of nets given by their vectors
 class Search:
@@ -1430,7 +1483,7 @@ def compute(args):
     # the base with the revision field moved and the flop named and reset
     planned = defaultdict(int)
     flop_place = layout.centre(flop)
-    count_reset = instances[count0]["RESET_B"]
+    count_reset = reset_copy(design, layout, instances[count0]["RESET_B"], flop_place, max_fanout, report)
     planned[count_reset] += 1
     staged = apply_operations(base, id_operations + [
         {"op": "rename_net", "instance": flop, "pin": "Q", "net": NEW_COUNT},
