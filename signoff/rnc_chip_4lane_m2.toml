@@ -33,9 +33,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 19 nets change their connections, and the routing releases the held
-# neighbours whose wires leave a spare pin no access (4 in the run signed
-# off, 23 nets in all). Every other net keeps its wires.
+# 21 nets change their connections, and the routing releases the held
+# neighbours whose wires leave a spare pin no access (4 in the ninth whole
+# sign-off, where this goal counted 24 nets). Every other net keeps its
+# wires.
 [[goal]]
 figure = "nets_rerouted"
 max = 30

@@ -40,8 +40,9 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# 90 nets change connections, and the detailed router moves the wires of
-# about 40 neighbours to make room for them (127 on the first route)
+# 91 nets change connections, and the detailed router moves the wires of
+# about 40 neighbours to make room for them (134 in the ninth whole
+# sign-off)
 [[goal]]
 figure = "nets_rerouted"
 max = 140
