@@ -368,3 +368,21 @@ reach that check.
      - 0
      - 0
      - 905,689
+   * - ctrl_edge on the RTL before and after CTRL.LSHIFT is taken at the accepting edge (ctrl_edge_rtl.rst)
+     - 1784ef3, d9c3f9d
+     - RTL bench: 3 errors on both bases before, bench and function checks passed after
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ninth whole sign-off: releases 1.3 and 2.3 laid out again, the revision 2 ECO and the metal fix made on them, with --record and own checks (signoff_ninth.rst)
+     - 0afa59b (1.3, 2.3), 1c7fcb2 (1.4), 1a09ea3 (2.4)
+     - sealed, filled GDS; SIGNOFF PASS on all four, 28, 29, 28 and 29 passed
+     - +0.045 / +0.043 / +0.326 / +0.326
+     - 0
+     - +0.050 / +0.050 / +0.052 / +0.052 fast
+     - 0
+     - 0
+     - 782,524 / 783,251 / 908,006 / 908,006
