@@ -5,11 +5,36 @@ Herblay-RNC is released as a flat chip in IHP SG13G2. Release 1.0 has three
 lanes and seven macros. Release 1.1 is revision 2, made as an ECO on the
 release 1.0 layout. Release 2.0 is the four-lane derivative with nine macros
 on an outline of its own, and release 2.1 is its tape-out base, with spare
-cells and a metal revision field. Release 2.2 is the first fix of release
-2.1 made in metal alone, and release 1.2 is revision 2 with the same
-``CTRL.LSHIFT`` fix, made by the revision 2 ECO. Each release is judged by
-its own sign-off configuration, and ``make signoff`` rebuilds and judges all
-four parts.
+cells and a metal revision field. Releases 1.3 and 2.3 lay both bases out
+again with ``CTRL.LSHIFT`` taken at the edge that accepts a frame, release
+1.4 is revision 2 made as an ECO on release 1.3, and release 2.4 is revision
+2.2 made in metal alone on release 2.3. Releases 1.2 and 2.2 were signed off
+but never cut. Each release is judged by its own sign-off configuration, and
+``make signoff`` rebuilds and judges the four parts that main builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release on main
+     - ``ID``
+     - earlier releases, and the commit that builds them
+   * - ``rnc_chip``
+     - 1.3
+     - 0x524E4304
+     - 1.0 (0x524E4301): b6756e3
+   * - ``rnc_chip_rev2``
+     - 1.4
+     - 0x524E4305
+     - 1.1 (0x524E4302): 482ae8c; 1.2 (0x524E4303, not cut): 1784ef3
+   * - ``rnc_chip_4lane``
+     - 2.3
+     - 0x524E4423
+     - 2.0 (0x524E4402): ce0c44e; 2.1 (0x524E4421): b6756e3
+   * - ``rnc_chip_4lane_m2``
+     - 2.4
+     - 0x524E4424
+     - 2.2 (0x524E4422, not cut): 1784ef3
 
 Release 1.0
 -----------
@@ -102,14 +127,16 @@ Release notes:
 RTL freeze
 ----------
 
-The RTL of release 1.0 is frozen at commit 9536511, the last change to
-rtl/, which every run of releases 1.0 and 1.1 used. The revision 2 RTL is
-eco/rev2.patch applied to it. A later RTL change needs a reason from a report,
-a review or a failing test, cited in its commit. The runs so far called for
-none: every sign-off failure came from the flow, the constraints or the
-sign-off configuration. The derivative's RTL is the revision 2 RTL with
-two values changed by its own patch, the default of ``N_LANES`` (4) and
-``ID`` (0x524E4402).
+The RTL of release 1.0 was frozen at commit 9536511, which every run of
+releases 1.0, 1.1, 2.0 and 2.1 used; the revision 2 RTL is eco/rev2.patch
+applied to it, and the derivative's RTL is the revision 2 RTL with the
+default of ``N_LANES`` (4) and ``ID`` changed by its own patch. An RTL change
+needs a reason from a report, a review or a failing test, cited in its
+commit. The one change since is commit d9c3f9d: the bench's ``ctrl_edge``
+run failed on every part with one ``CTRL`` write split between ``ADAPT``
+and ``LSHIFT``, and the sequencer now takes ``CTRL.LSHIFT`` beside
+``CTRL.ADAPT``. Releases 1.3 and 2.3 are laid out again from that RTL, and
+the revision 2 ECO and the metal-only fix start from their databases.
 
 Release 2.0
 -----------
@@ -239,75 +266,134 @@ its two register cases in both copies. The bench is run by neither CI nor
 sign-off. Only that bench's file changed in the two patches: the RTL, the
 chip bench, the flow scripts and the sign-off configurations are as cut.
 
-Release 2.2
+Release 1.3
 -----------
 
-Release 2.2 (``rnc_chip_4lane_m2``) is revision 2.2, made on the release 2.1
-database with its spare cells and signed off as a part of its own
-(doc/eco.rst, Metal-only fix on release 2.1). It is not cut yet. Its
-recording sign-off run on the layout that ``make 4lane-m2-gds`` built from
-release 2.1's database, rebuilt from a clean checkout of commit b6756e3,
-gave ``SIGNOFF PASS rnc_chip_4lane_m2: 30 passed`` (run record Release 2.2:
-sign-off), and every own check that had ended passed on that database
-(the lockstep step and the views were still running). The one ``make
-signoff`` of every part from a clean checkout and the release run on a clean
-checkout are still to run.
+Release 1.3 (``rnc_chip``) is the three-lane chip laid out again, from
+synthesis, by the release 1.0 flow on the release 1.0 outline, pad ring and
+floorplan, from the RTL that takes ``CTRL.LSHIFT`` at the edge that accepts
+a frame. It is not cut: the ninth whole sign-off, ``make signoff`` from a clean
+checkout of commit 0afa59b with an empty build folder, gave ``SIGNOFF PASS
+rnc_chip: 28 passed``, and every own check passed on its database, each
+fault case failing as it must (run record Ninth whole sign-off). The release run on
+a clean checkout is still to run.
+
+Changes against release 1.0:
+
+- An update takes ``CTRL.LSHIFT`` at the ``clk`` edge that accepts its
+  frame, together with ``CTRL.ADAPT``, so one write of ``CTRL`` reaches an
+  update whole (Herblay-RNC interface, Requests that meet). The bench's
+  ``ctrl_edge`` run is in its bench list.
+- ``ID`` reads 0x524E4304.
+- A new layout: 41,871 synthesized cells, 782,524 um2 of cells, setup
+  +0.045 / +3.005 / +3.587 ns and hold +0.199 / +0.106 / +0.050 ns (slow,
+  typical and fast, worst mode), 74.12 mW at the workload and 3.24 mV of
+  static drop. The worst setup path, inside lane 1 from ``offset[4]`` to
+  ``coef_addr[4]``, keeps 45 ps, against +0.624 ns in release 1.0. Pins, pad
+  ring, outline and floorplan are those of release 1.0; scan has 8 chains
+  of 689 and 690 flops, in an order of their own, so a tester program of
+  release 1.0 does not apply.
+- Open: the 'tool:' row for the 35 BIST flops and lockup latch that
+  sign-off's timer leaves unclocked in ``capture`` and ``shift``, timed by
+  ``make clock-report``; the stricter antenna deck, not run on this GDS;
+  the NC analog pads' placeholder share of the power figure (49.4 mW); and
+  the release run.
+
+Release 1.4
+-----------
+
+Release 1.4 (``rnc_chip_rev2``) is revision 2 made by the revision 2 ECO on
+the routed release 1.3 database (doc/eco.rst), as release 1.1 was made on
+release 1.0. It is not cut: ``make signoff SIGNOFF_LEVELS=rnc_chip_rev2`` from a
+clean checkout of commit 1c7fcb2, on the release 1.3 database of the ninth
+whole sign-off, gave ``SIGNOFF PASS rnc_chip_rev2: 29 passed``, and every
+own check passed on its database (run record Ninth whole sign-off). The
+release run on a clean checkout is still to run.
+
+Changes against release 1.1:
+
+- An update takes ``CTRL.LSHIFT`` at the ``clk`` edge that accepts its
+  frame, together with ``CTRL.ADAPT``, as in release 1.3.
+- ``ID`` reads 0x524E4305.
+- Made as an ECO on the routed release 1.3 layout: 54 cells
+  added (five flops, 46 gates and three buffers that keep the registers the
+  patch reads to the fanout limit of 8), no cell of release 1.3 moved,
+  resized or removed, 134 nets routed again, pins, pad ring and outline
+  unchanged. Scan chain 1 holds 695 flops. Setup +0.043 / +3.007 / +3.587
+  ns and hold +0.201 / +0.107 / +0.050 ns, 74.16 mW at the workload and
+  3.24 mV of static drop.
+- Open: as for release 1.3, the 'tool:' row for the BIST flops and
+  latch (``make clock-report``: setup +3.942 ns, hold +0.349 ns slow and
+  +0.115 ns fast), the NC analog pads' placeholder share of the power
+  figure, and the release run.
+
+Release 2.3
+-----------
+
+Release 2.3 (``rnc_chip_4lane``) is the derivative's tape-out base laid out
+again, from synthesis, by the derivative's flow on the release 2.1 outline
+and pad ring, from the RTL that takes ``CTRL.LSHIFT`` at the edge that
+accepts a frame. It is not cut: the ninth whole sign-off gave ``SIGNOFF PASS rnc_chip_4lane:
+28 passed``, and every own check passed on its database, each fault
+case failing as it must (run record Ninth whole sign-off). The release run on a clean
+checkout is still to run.
 
 Changes against release 2.1:
+
+- An update takes ``CTRL.LSHIFT`` at the ``clk`` edge that accepts its
+  frame, together with ``CTRL.ADAPT``.
+- ``ID`` reads 0x524E4423.
+- A new layout: 48,372 synthesized cells, 908,006 um2 of cells, 52.03% of
+  the free core at the start on the frozen outline of releases 2.0 and 2.1,
+  setup +0.326 / +2.872 / +3.240 ns and hold +0.199 / +0.101 / +0.052 ns,
+  75.05 mW at the workload and 4.16 mV of static drop. 585 spare cells in 65
+  clusters, as in release 2.1; the base layers differ from release 2.1's,
+  so a metal fix of release 2.1 does not apply. Scan has 8 chains of 792 and 793
+  flops, spares included. The kit's stricter antenna deck (``make
+  antenna-strict``) finds no marker.
+- Open: the 'tool:' row for the BIST flops and lockup latch (``make
+  clock-report``: setup +3.775 ns, hold +0.414 ns slow and +0.141 ns fast);
+  the NC analog pads' placeholder share of the power figure; and the release
+  run.
+
+Release 2.4
+-----------
+
+Release 2.4 (``rnc_chip_4lane_m2``) is revision 2.2 made on the release 2.3
+database in metal alone, with its spare cells (doc/eco.rst, Metal-only fix
+on release 2.3). It is not cut: ``make signoff SIGNOFF_LEVELS=rnc_chip_4lane_m2`` from
+a clean checkout of commit 1a09ea3, on the release 2.3 database of the
+ninth whole sign-off, gave ``SIGNOFF PASS rnc_chip_4lane_m2: 29 passed``,
+and every own check passed on its database (run record Ninth whole
+sign-off). The release run on a clean checkout is still to run.
+
+Changes against release 2.3:
 
 - ``DIV`` rises at the end of the eighth clamped update in a row, not the
   fourth, from a hidden count of three bits (Herblay-RNC interface,
   Revision 2.2). Host software that reads the guard sees adaptation stop
   four updates later.
-- An update takes ``CTRL.LSHIFT`` at the ``clk`` edge that accepts its
-  frame, together with ``CTRL.ADAPT``, so one write of ``CTRL`` reaches an
-  update whole (Herblay-RNC interface, Requests that meet).
-- ``ID`` reads 0x524E4422: base-layer release 2 in bits 7:4 and metal
-  revision 2 in bits 3:0.
-- 16 spare cells are used (five ``sg13g2_sdfrbpq_1``, eight
-  ``sg13g2_mux2_2``, one ``sg13g2_a21oi_2``, one ``sg13g2_buf_4`` and one
-  ``sg13g2_inv_2``, in clusters 18, 21, 30, 35, 42, 43, 51 and 52) and two
-  tie connections move. No cell is added, removed, moved or resized, and
-  the clock tree's cells and sinks are unchanged. 569 spares are left.
-- New masks: Metal1 to Metal4 and Via1 to Via3. Every base layer, Metal5,
-  the top metals and their vias are equal to release 2.1's (run record
-  Release 2.2: mask change list).
-- Setup at the slow corner is +0.311 ns, against +0.322 ns in release
-  2.1, on release 2.1's worst path, whose nets gained coupling from the new
-  wires. Drop, scan chains and clock figures are release 2.1's.
+- ``ID`` reads 0x524E4424: release, major 2 in bits 7:4 and release, minor
+  4 in bits 3:0.
+- 5 spare cells are used (one ``sg13g2_sdfrbpq_1``, three
+  ``sg13g2_mux2_2`` and one ``sg13g2_a21oi_2``, in clusters 21, 32 and
+  42), and the loads of three bits of the release field move between their
+  tie cells. No cell is added, removed, moved or resized, and the clock
+  tree's cells and sinks are unchanged; 580 spares are left. 21 nets change
+  connections. New masks: Metal1 to Metal4 and Via1 to Via3; every base
+  layer, Metal5, the top metals and their vias are equal to release 2.3's.
+  Timing, static drop at the workload and clock figures are those of
+  release 2.3 within 1 ps.
+- Open: as for release 2.3, the 'tool:' row for the BIST flops and
+  latch and the NC analog pads' placeholder share of the power figure, and
+  the release run.
 
-Release 1.2
------------
+Releases 1.2 and 2.2
+--------------------
 
-Release 1.2 is the part ``rnc_chip_rev2`` as main builds it: revision 2 with
-``CTRL.LSHIFT`` taken at the edge that accepts a frame, made by the revision
-2 ECO on the routed release 1.0 database (doc/eco.rst). It is not cut yet.
-Its recording sign-off run gave ``SIGNOFF PASS rnc_chip_rev2: 30 passed``
-(run record Release 1.2: sign-off), and every own check passed on its
-database. Release 1.1 is built and judged by the scripts and configuration
-of commit 482ae8c.
-
-Changes against release 1.1:
-
-- An update takes ``CTRL.LSHIFT`` at the ``clk`` edge that accepts its
-  frame, together with ``CTRL.ADAPT`` (Herblay-RNC interface, Requests that
-  meet).
-- ``ID`` reads 0x524E4303.
-- The ECO adds 64 cells (nine flops and 55 gates, of which four flops and
-  nine gates take ``CTRL.LSHIFT``) and routes 158 nets again, with no cell
-  of release 1.0 moved, resized or removed. Scan chain 1 holds 698 flops.
-- Timing, drop and clock figures are those of release 1.1 within 5 ps.
-
-Releases 1.0, 1.1, 2.0 and 2.1: CTRL write at the accepting edge
--------------------------------------------------------------------
-
-These releases take ``CTRL.LSHIFT`` for an update at the third ``clk`` edge
-after the edge that accepts its frame, when the lattice starts. A ``CTRL``
-write that the core applies at the accepting edge or at one of the next two
-edges therefore reaches that update with the old ``ADAPT`` and the new
-``LSHIFT``. The bench's ``ctrl_edge`` run fails on their RTL with 3 errors,
-at the writes that land on those three edges. Host software that changes
-``LSHIFT`` and ``ADAPT`` together should write ``CTRL`` while no frame is
-being accepted, such as right after ``STATUS.UPD`` is set, or keep ``ADAPT``
-unchanged in a write that changes ``LSHIFT``. Releases 1.2 and 2.2 take both
-fields at the accepting edge.
+Releases 1.2 (``rnc_chip_rev2``) and 2.2 (``rnc_chip_4lane_m2``) were
+signed off on the databases of releases 1.0 and 2.1, with ``CTRL.LSHIFT``
+taken at the accepting edge by the revision 2 ECO and by the metal fix, and
+were never cut. Releases 1.4 and 2.4 take their place. Commit 1784ef3
+builds and judges them, with eco/rev2_lshift.patch and the ECO script,
+patch logic and compare script of that commit.

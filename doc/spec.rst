@@ -528,21 +528,21 @@ the registers. For a band of height ``H`` in a free core of area ``F`` with
 ``A F / (H (C + n A))`` wide, and no narrower than a macro with its halo. The
 extra width lies west of each column's macros, along the whole tile.
 
-.. list-table:: Start utilization, floorplan report of the frozen outline (``make 4lane-floorplan``)
+.. list-table:: Start utilization, floorplan report of the frozen outline for release 2.3 (``make 4lane-floorplan``, ninth whole sign-off)
    :header-rows: 1
 
    * - region
      - size
      - utilization
    * - each lane band
-     - 586.6 x 344.3 um
-     - 52.5%
+     - 585.1 x 344.3 um
+     - 52.6%
    * - control region
-     - 705,780 um2
-     - 51.3%
+     - 707,763 um2
+     - 51.4%
    * - core left by macros and halos
      - 1,513,540 um2
-     - 51.9%
+     - 52.03%
 
 Clock plan
 ~~~~~~~~~~
@@ -725,18 +725,18 @@ The reference netlist of the revision 2.2 RTL is written by the copy's
 synthesis script (``make 4lane-m2-synth``). It is the netlist that the
 fixed layout is proved equivalent to, and it is not placed.
 
-.. list-table:: Synthesis, ``1_synth_cells.txt`` of each netlist
+.. list-table:: Synthesis, ``1_synth_cells.txt`` of each netlist, ninth whole sign-off
    :header-rows: 1
 
    * - netlist
      - logic cells
      - logic area
      - flops
-   * - release 2.1 (``make 4lane-synth``)
-     - 48,121
-     - 678,353 um2
-     - 6,274
-   * - revision 2.2 (``make 4lane-m2-synth``)
+   * - release 2.3 (``make 4lane-synth``)
+     - 48,319
+     - 679,748 um2
+     - 6,278
+   * - revision 2.2, release 2.4 (``make 4lane-m2-synth``)
      - 48,240
      - 679,135 um2
      - 6,279
