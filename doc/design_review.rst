@@ -511,3 +511,35 @@ part that the repository builds (releases 1.3, 1.4, 2.3 and 2.4).
      - The interface gives one rule for every part, with both fields sampled at the accepting edge. The specification adds that the lattice engine loads ``forget_shift`` from ``lshift_q`` at the third edge after it.
    * - L3
      - Superseded, since releases 1.2 and 2.2 were not cut.
+
+Layouts of releases 1.3 to 2.4
+------------------------------
+
+The new layouts of the two bases met three faults in the ECO and
+metal-fix scripts, which their first runs on the earlier databases had not
+met. Each stopped a run, and each fix is in the scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - N1
+     - The revision 2 patch reads ``rd_req``, ``wr_addr[0]`` and ``wr_valid``, which drive 7 or 8 loads on the release 1.3 database, and takes them to 9, over the Liberty fanout limit of 8. The repair round that follows cannot buffer those nets, since their start loads are do-not-touch, and stops with RSZ-3006.
+     - high
+     - The ECO script gives such a register a buffer that takes the patch loads and the start loads nearest the register, back to 8 loads (three buffers, 54 cells added).
+     - ``make rev2-gds`` and sign-off's ``goals`` and ``electrical`` on release 1.4 (run record Ninth whole sign-off).
+   * - N2
+     - The metal fix moves the spare flop's reset to the reset net of ``div_count[1:0]``, which has 8 loads on the release 2.3 database, so the compare stage stops on a ninth load.
+     - high
+     - The flop takes the copy of the same reset through buffers nearest it with a free place (net12965, 6 loads, driven 24 um away).
+     - ``make 4lane-m2-patch``, its equivalence at every compare point, and sign-off's ``equiv`` and ``electrical`` on release 2.4.
+   * - N3
+     - The derivative's ECO round upsized only drivers of drive 1 over their capacitance limit; on release 2.3 a drive 2 buffer stayed at 606 fF against 600 fF in every round.
+     - medium
+     - The round takes the next drive of any such driver (1 to 2, 2 to 4, 4 to 8).
+     - The ECO round's report (clean after round 1) and sign-off's ``electrical`` on release 2.3.
