@@ -272,11 +272,14 @@ Release 1.3
 Release 1.3 (``rnc_chip``) is the three-lane chip laid out again, from
 synthesis, by the release 1.0 flow on the release 1.0 outline, pad ring and
 floorplan, from the RTL that takes ``CTRL.LSHIFT`` at the edge that accepts
-a frame. It is not cut: the ninth whole sign-off, ``make signoff`` from a clean
+a frame. In the ninth whole sign-off, ``make signoff`` from a clean
 checkout of commit 0afa59b with an empty build folder, gave ``SIGNOFF PASS
 rnc_chip: 28 passed``, and every own check passed on its database, each
-fault case failing as it must (run record Ninth whole sign-off). The release run on
-a clean checkout is still to run.
+fault case failing as it must (run record Ninth whole sign-off). ``signoff run signoff/rnc_chip.toml --release`` on a clean clone of commit
+197c502, beside the project's parent folder, with its build folder linked to
+the one the ninth whole sign-off built, gave ``SIGNOFF PASS rnc_chip: 30
+passed`` with the release bars (run record Ninth whole sign-off, Release
+runs). Release 1.3 is that commit.
 
 Changes against release 1.0:
 
@@ -296,19 +299,21 @@ Changes against release 1.0:
 - Open: the 'tool:' row for the 35 BIST flops and lockup latch that
   sign-off's timer leaves unclocked in ``capture`` and ``shift``, timed by
   ``make clock-report``; the stricter antenna deck, not run on this GDS;
-  the NC analog pads' placeholder share of the power figure (49.4 mW); and
-  the release run.
+  and the NC analog pads' placeholder share of the power figure (49.4 mW).
 
 Release 1.4
 -----------
 
 Release 1.4 (``rnc_chip_rev2``) is revision 2 made by the revision 2 ECO on
 the routed release 1.3 database (doc/eco.rst), as release 1.1 was made on
-release 1.0. It is not cut: ``make signoff SIGNOFF_LEVELS=rnc_chip_rev2`` from a
+release 1.0. ``make signoff SIGNOFF_LEVELS=rnc_chip_rev2`` from a
 clean checkout of commit 1c7fcb2, on the release 1.3 database of the ninth
 whole sign-off, gave ``SIGNOFF PASS rnc_chip_rev2: 29 passed``, and every
-own check passed on its database (run record Ninth whole sign-off). The
-release run on a clean checkout is still to run.
+own check passed on its database (run record Ninth whole sign-off). ``signoff run signoff/rnc_chip_rev2.toml --release`` on a clean clone of commit
+197c502, beside the project's parent folder, with its build folder linked to
+the one the ninth whole sign-off built, gave ``SIGNOFF PASS rnc_chip_rev2: 31
+passed`` with the release bars (run record Ninth whole sign-off, Release
+runs). Release 1.4 is that commit.
 
 Changes against release 1.1:
 
@@ -324,8 +329,8 @@ Changes against release 1.1:
   3.24 mV of static drop.
 - Open: as for release 1.3, the 'tool:' row for the BIST flops and
   latch (``make clock-report``: setup +3.942 ns, hold +0.349 ns slow and
-  +0.115 ns fast), the NC analog pads' placeholder share of the power
-  figure, and the release run.
+  +0.115 ns fast), and the NC analog pads' placeholder share of the power
+  figure.
 
 Release 2.3
 -----------
@@ -333,10 +338,13 @@ Release 2.3
 Release 2.3 (``rnc_chip_4lane``) is the derivative's tape-out base laid out
 again, from synthesis, by the derivative's flow on the release 2.1 outline
 and pad ring, from the RTL that takes ``CTRL.LSHIFT`` at the edge that
-accepts a frame. It is not cut: the ninth whole sign-off gave ``SIGNOFF PASS rnc_chip_4lane:
+accepts a frame. The ninth whole sign-off gave ``SIGNOFF PASS rnc_chip_4lane:
 28 passed``, and every own check passed on its database, each fault
-case failing as it must (run record Ninth whole sign-off). The release run on a clean
-checkout is still to run.
+case failing as it must (run record Ninth whole sign-off). ``signoff run signoff/rnc_chip_4lane.toml --release`` on a clean clone of commit
+197c502, beside the project's parent folder, with its build folder linked to
+the one the ninth whole sign-off built, gave ``SIGNOFF PASS rnc_chip_4lane: 30
+passed`` with the release bars (run record Ninth whole sign-off, Release
+runs). Release 2.3 is that commit.
 
 Changes against release 2.1:
 
@@ -353,19 +361,22 @@ Changes against release 2.1:
   antenna-strict``) finds no marker.
 - Open: the 'tool:' row for the BIST flops and lockup latch (``make
   clock-report``: setup +3.775 ns, hold +0.414 ns slow and +0.141 ns fast);
-  the NC analog pads' placeholder share of the power figure; and the release
-  run.
+  and the NC analog pads' placeholder share of the power figure.
 
 Release 2.4
 -----------
 
 Release 2.4 (``rnc_chip_4lane_m2``) is revision 2.2 made on the release 2.3
 database in metal alone, with its spare cells (doc/eco.rst, Metal-only fix
-on release 2.3). It is not cut: ``make signoff SIGNOFF_LEVELS=rnc_chip_4lane_m2`` from
+on release 2.3). ``make signoff SIGNOFF_LEVELS=rnc_chip_4lane_m2`` from
 a clean checkout of commit 1a09ea3, on the release 2.3 database of the
 ninth whole sign-off, gave ``SIGNOFF PASS rnc_chip_4lane_m2: 29 passed``,
 and every own check passed on its database (run record Ninth whole
-sign-off). The release run on a clean checkout is still to run.
+sign-off). ``signoff run signoff/rnc_chip_4lane_m2.toml --release`` on a clean clone of commit
+197c502, beside the project's parent folder, with its build folder linked to
+the one the ninth whole sign-off built, gave ``SIGNOFF PASS rnc_chip_4lane_m2: 31
+passed`` with the release bars (run record Ninth whole sign-off, Release
+runs). Release 2.4 is that commit.
 
 Changes against release 2.3:
 
@@ -385,8 +396,7 @@ Changes against release 2.3:
   Timing, static drop at the workload and clock figures are those of
   release 2.3 within 1 ps.
 - Open: as for release 2.3, the 'tool:' row for the BIST flops and
-  latch and the NC analog pads' placeholder share of the power figure, and
-  the release run.
+  latch and the NC analog pads' placeholder share of the power figure.
 
 Releases 1.2 and 2.2
 --------------------

@@ -386,3 +386,12 @@ reach that check.
      - 0
      - 0
      - 782,524 / 783,251 / 908,006 / 908,006
+   * - releases 1.3, 1.4, 2.3 and 2.4: signoff run --release on a clean clone (signoff_ninth.rst, Release runs)
+     - 197c502
+     - SIGNOFF PASS on all four with the release bars, 30, 31, 30 and 31 passed
+     - +0.045 / +0.043 / +0.326 / +0.326
+     - 0
+     - +0.050 / +0.050 / +0.052 / +0.052 fast
+     - 0
+     - 0
+     - 782,524 / 783,251 / 908,006 / 908,006

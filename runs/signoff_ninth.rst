@@ -214,3 +214,28 @@ Own checks
 The sign-off timer's register tables mark the same 35 BIST flops and the
 lockup latch unclocked in ``capture`` and ``shift`` on every part, so the
 'tool:' row in signoff/pending stays.
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release -j 3 --out`` (an own folder for
+each) ran for the four parts side by side, on a clean clone of commit
+197c502 beside the project's parent folder, with its build folder linked
+to the one that the runs above had built, beside CI. With the release bars
+and the lock compared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - verdict
+   * - 1.3
+     - ``SIGNOFF PASS rnc_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+   * - 1.4
+     - ``SIGNOFF PASS rnc_chip_rev2: 31 passed; not applicable: rebuilt, levels, faults``
+   * - 2.3
+     - ``SIGNOFF PASS rnc_chip_4lane: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+   * - 2.4
+     - ``SIGNOFF PASS rnc_chip_4lane_m2: 31 passed; not applicable: rebuilt, levels, faults``
+
+Releases 1.3, 1.4, 2.3 and 2.4 are commit 197c502.
