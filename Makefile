@@ -560,6 +560,40 @@ mutant-lockstep-test:
 LOCKSTEP_SEED2 := s2-11 s2-12 s2-14 s2-91 s2-92 s2-108
 LOCKSTEP_MUTANTS += $(LOCKSTEP_SEED2)
 
+# TopMetal2 space beside a wide line (TM2.bR), which the kit's deck leaves
+# among its recommended rules, on any GDS; the sign-off of rnc_chip and
+# rnc_chip_rev2 runs the same deck as its own (scripts/tm2_wide_space.drc)
+.PHONY: tm2-space tm2-space-test
+
+tm2-space:
+	@test -n "$(GDS)" || { echo "tm2-space: give the layout, as in make tm2-space GDS=$(BUILD)/6_final.gds"; exit 1; }
+	bash scripts/tm2_space.sh $(GDS) build/tm2_space/$(notdir $(patsubst %/,%,$(dir $(GDS))))
+
+# each case of tests/cases/tm2_space_cases.py must give its count of
+# markers, and an empty report must fail
+tm2-space-test:
+	@rm -rf build/tm2_space/tests && mkdir -p build/tm2_space/tests
+	klayout -b -r tests/cases/tm2_space_cases.py -rd out=build/tm2_space/tests
+	@while read -r name expected text; do \
+	  log=build/tm2_space/tests/$$name.log; \
+	  bash scripts/tm2_space.sh build/tm2_space/tests/$$name.gds build/tm2_space/tests/$$name > $$log 2>&1; status=$$?; \
+	  if [ $$expected -eq 0 ]; then want="TM2 SPACE PASS: 0 markers"; ok=$$((status == 0)); \
+	  else want="TM2 SPACE FAIL: $$expected marker"; ok=$$((status != 0)); fi; \
+	  if [ $$ok -eq 1 ] && grep -q "^$$want" $$log; then \
+	    echo "$$name: $$want, as it must ($$text)"; \
+	  else \
+	    cat $$log; echo "$$name: expected $$expected markers ($$text)"; exit 1; \
+	  fi; \
+	done < build/tm2_space/tests/tm2_space_cases.txt
+	@: > build/tm2_space/tests/empty.lyrdb
+	@if bash scripts/tm2_space.sh --report build/tm2_space/tests/empty.lyrdb > build/tm2_space/tests/empty.log 2>&1; then \
+	  cat build/tm2_space/tests/empty.log; echo "tm2-space read an empty report"; exit 1; \
+	elif grep -q '^TM2 SPACE FAIL: .* cannot be read' build/tm2_space/tests/empty.log; then \
+	  echo "empty report: cannot be read, as it must"; \
+	else \
+	  cat build/tm2_space/tests/empty.log; echo "tm2-space did not run on an empty report"; exit 1; \
+	fi
+
 # the whole sign-off, from a clean checkout
 signoff:
 	bash scripts/signoff.sh

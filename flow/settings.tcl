@@ -105,8 +105,12 @@ set eco_hold_margin 0.05
 
 
 # power grid
+# the rings are 10 um wide and run side by side along each core edge, so
+# their space is the kit's wide-line space on TopMetal2 (TM2.bR: 5.0 um
+# beside a line wider than 5.0 um over a run of more than 50 um), not the
+# plain 2.0 um of TM2.b.
 set pdn_ring_width 10.0
-set pdn_ring_spacing 2.0
+set pdn_ring_spacing 5.0
 set pdn_ring_offset 4.5
 set rail_width 0.44
 set metal5_width 1.2

@@ -56,6 +56,7 @@ started=$SECONDS
 step lock signoff lock
 step model python3 model/test_model.py
 step pad_table make pad-table-check
+step tm2_space make tm2-space-test
 step rev2_src make rev2-src
 step 4lane_src make 4lane-src
 step 4lane_cases make 4lane-cases-check
@@ -132,7 +133,7 @@ function_checks=lock,design,bench,coverage,mutants
 wait
 
 # summary
-steps=(lock model pad_table function rev2_src rev2_model rev2_cases rev2_function rev2_synth rev2_early
+steps=(lock model pad_table tm2_space function rev2_src rev2_model rev2_cases rev2_function rev2_synth rev2_early
     4lane_src 4lane_model 4lane_cases 4lane_pad_table 4lane_function
     4lane_m2_src 4lane_m2_model 4lane_m2_cases 4lane_m2_function
     place early floorplan floorplan_fault reset_sim reset_sim_fault scan_sim rev2_reset_sim

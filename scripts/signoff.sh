@@ -136,6 +136,7 @@ if wanted rnc_chip; then
     step floorplan make check-floorplan check-floorplan-test
     step sram_hold make sram-hold sram-hold-test HOLD_DB=$final_db HOLD_SPEF=$final_spef
     step capture make check-capture check-capture-test CAPTURE_DB=$final_db
+    step tm2_space make tm2-space-test tm2-space GDS=$build/6_final.gds
     step mutant_lockstep make mutant-lockstep mutant-lockstep-test
     verdict rnc_chip "$verdict_log" $signoff_pid $signoff_start
 fi
@@ -155,6 +156,7 @@ elif wanted rnc_chip_rev2; then
     step rev2_chains env BUILD_DIR=$rev2 make -o $rev2_db check-chains check-chains-test BUILD=$rev2 CHAIN_DB=$rev2_db
     step rev2_sram_hold env BUILD_DIR=$rev2 make -o $rev2_db sram-hold BUILD=$rev2 HOLD_DB=$rev2_db HOLD_SPEF=$rev2_spef
     step rev2_capture env BUILD_DIR=$rev2 make -o $rev2_db check-capture check-capture-test BUILD=$rev2 CAPTURE_DB=$rev2_db
+    step rev2_tm2_space make tm2-space GDS=$rev2/6_final.gds
     # the revision 2 draw leaves the same four mutations as the release's
     step rev2_mutant_lockstep python3 $rev2/src/scripts/mutant_lockstep.py --out $rev2/mutants --jobs 4 12 103 108 16
 

@@ -7,6 +7,12 @@ synth = "build/rnc_chip/1_synth.v"
 odb = "build/rnc_chip/6_final.odb"
 gds = "build/rnc_chip/6_final.gds"
 
+# the kit's deck checks TopMetal2's space beside a wide line (TM2.bR) only
+# among its recommended rules, which sign-off leaves out; the own deck
+# checks it on the GDS (items own/tm2_wide_space/TM2.bR)
+[decks]
+own = ["scripts/tm2_wide_space.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rnc_chip_func.sdc"]

@@ -47,6 +47,12 @@ max = 0
 figure = "nets_rerouted"
 max = 140
 
+# the kit's deck checks TopMetal2's space beside a wide line (TM2.bR) only
+# among its recommended rules, which sign-off leaves out; the own deck
+# checks it on the GDS (items own/tm2_wide_space/TM2.bR)
+[decks]
+own = ["scripts/tm2_wide_space.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rnc_chip_func.sdc"]
