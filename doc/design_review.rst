@@ -543,3 +543,24 @@ met. Each stopped a run, and each fix is in the scripts.
      - medium
      - The round takes the next drive of any such driver (1 to 2, 2 to 4, 4 to 8).
      - The ECO round's report (clean after round 1) and sign-off's ``electrical`` on release 2.3.
+
+Core ring on TopMetal2
+----------------------
+
+The kit's TopMetal2 rule for wide lines is checked by the kit's deck only
+among its recommended rules, which sign-off's run of the deck leaves out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - T1
+     - The VDD and VSS core rings, 10 um wide, stand 2.0 um apart along each core edge, where the layout rules ask 5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um (TM2.bR). On TopMetal2 (the bottom and top edges) that is two places on each part, over a run of 1,537.64 um on ``rnc_chip`` and 1,665.80 um on ``rnc_chip_4lane``. The kit's form of the rule flags a wide line beside a narrow one but not two wide lines facing each other.
+     - high
+     - ``rnc_chip`` and ``rnc_chip_rev2``: the rings stand 5.0 um apart (flow/settings.tcl). ``rnc_chip_4lane`` and ``rnc_chip_4lane_m2`` keep 2.0 um (README, Known issues).
+     - The own deck scripts/tm2_wide_space.drc in sign-off of ``rnc_chip`` and ``rnc_chip_rev2`` and in ``make tm2-space``, with the fault cases of ``make tm2-space-test`` (run record TopMetal2 wide-line space).

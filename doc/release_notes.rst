@@ -10,7 +10,10 @@ again with ``CTRL.LSHIFT`` taken at the edge that accepts a frame, release
 1.4 is revision 2 made as an ECO on release 1.3, and release 2.4 is revision
 2.2 made in metal alone on release 2.3. Releases 1.2 and 2.2 were signed off
 but never cut. Each release is judged by its own sign-off configuration, and
-``make signoff`` rebuilds and judges the four parts that main builds.
+``make signoff`` rebuilds and judges the four parts that main builds. Main
+builds ``rnc_chip`` and ``rnc_chip_rev2`` with the function and ``ID`` of
+releases 1.3 and 1.4 and the core rings 5.0 um apart on TopMetal2; they are
+signed off and not cut (section Main after releases 1.3 and 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -20,13 +23,13 @@ but never cut. Each release is judged by its own sign-off configuration, and
      - ``ID``
      - earlier releases, and the commit that builds them
    * - ``rnc_chip``
-     - 1.3
+     - none cut: release 1.3's function, rings 5.0 um apart
      - 0x524E4304
-     - 1.0 (0x524E4301): b6756e3
+     - 1.0 (0x524E4301): b6756e3; 1.3 (0x524E4304): 197c502
    * - ``rnc_chip_rev2``
-     - 1.4
+     - none cut: release 1.4's function, rings 5.0 um apart
      - 0x524E4305
-     - 1.1 (0x524E4302): 482ae8c; 1.2 (0x524E4303, not cut): 1784ef3
+     - 1.1 (0x524E4302): 482ae8c; 1.2 (0x524E4303, not cut): 1784ef3; 1.4 (0x524E4305): 197c502
    * - ``rnc_chip_4lane``
      - 2.3
      - 0x524E4423
@@ -300,6 +303,10 @@ Changes against release 1.0:
   sign-off's timer leaves unclocked in ``capture`` and ``shift``, timed by
   ``make clock-report``; the stricter antenna deck, not run on this GDS;
   and the NC analog pads' placeholder share of the power figure (49.4 mW).
+- Known issue: the core rings stand 2.0 um apart on TopMetal2, against 5.0
+  um beside a line wider than 5.0 um (TM2.bR): 2 places, along the bottom
+  and top of the ring (README, Known issues). Mended on main, not in this
+  release.
 
 Release 1.4
 -----------
@@ -331,6 +338,8 @@ Changes against release 1.1:
   latch (``make clock-report``: setup +3.942 ns, hold +0.349 ns slow and
   +0.115 ns fast), and the NC analog pads' placeholder share of the power
   figure.
+- Known issue: release 1.3's core rings, 2.0 um apart on TopMetal2
+  (TM2.bR; README, Known issues). Mended on main, not in this release.
 
 Release 2.3
 -----------
@@ -362,6 +371,10 @@ Changes against release 2.1:
 - Open: the 'tool:' row for the BIST flops and lockup latch (``make
   clock-report``: setup +3.775 ns, hold +0.414 ns slow and +0.141 ns fast);
   and the NC analog pads' placeholder share of the power figure.
+- Known issue: the core rings stand 2.0 um apart on TopMetal2, against 5.0
+  um beside a line wider than 5.0 um (TM2.bR): 2 places by ``make
+  tm2-space``, along the bottom and top of the ring (README, Known issues).
+  Not mended.
 
 Release 2.4
 -----------
@@ -397,6 +410,30 @@ Changes against release 2.3:
   release 2.3 within 1 ps.
 - Open: as for release 2.3, the 'tool:' row for the BIST flops and
   latch and the NC analog pads' placeholder share of the power figure.
+- Known issue: as in release 2.3, the core rings stand 2.0 um apart on
+  TopMetal2 (TM2.bR): 2 places by ``make tm2-space`` (README, Known
+  issues).
+
+Main after releases 1.3 and 1.4
+-------------------------------
+
+``rnc_chip`` and ``rnc_chip_rev2`` on main differ from releases 1.3 and 1.4
+in the core ring alone: its VDD and VSS rings stand 5.0 um apart on
+TopMetal1 and TopMetal2, the kit's TopMetal2 space beside a line wider than
+5.0 um (TM2.bR), in place of 2.0 um. The synthesized netlist, pins, pad
+ring, outline and floorplan are those of release 1.3; placement, routes and
+the ECO rounds' repairs come from the same flow on the new grid (782,219
+um2 of cells against 782,524).
+Sign-off of both parts runs the own deck scripts/tm2_wide_space.drc. ``make
+signoff SIGNOFF_LEVELS="rnc_chip rnc_chip_rev2"`` from a clean checkout of
+commit dcc3b43 gave ``SIGNOFF PASS rnc_chip: 29 passed`` and ``SIGNOFF PASS
+rnc_chip_rev2: 30 passed``, 0 markers of TM2.bR on each, and every own
+check passed (run record TopMetal2 wide-line space): setup +0.204 / +2.996
+/ +3.588 ns and hold +0.186 / +0.109 / +0.052 ns on ``rnc_chip``, +0.202 /
++2.999 / +3.590 ns and +0.187 / +0.110 / +0.052 ns on ``rnc_chip_rev2``
+(slow, typical and fast, worst mode); the ECO adds the same 54 cells and
+routes 139 nets again. They keep the ``ID`` values of releases 1.3 and
+1.4, and no ``signoff run --release`` was made on them.
 
 Releases 1.2 and 2.2
 --------------------

@@ -995,7 +995,12 @@ Power grid
 ----------
 
 The core ring is on TopMetal1 and TopMetal2 and is fed by the 8 VDD and VSS
-pad pairs. Stripes run on TopMetal1 (vertical) and TopMetal2 (horizontal),
+pad pairs. Its VDD and VSS rings are 10 um wide, the inner one 4.5 um from
+the core. In ``rnc_chip`` and ``rnc_chip_rev2`` they stand 5.0 um apart, the
+kit's TopMetal2 space beside a line wider than 5.0 um over a run of more
+than 50 um (SG13G2 layout rules, TM2.bR); in ``rnc_chip_4lane`` and
+``rnc_chip_4lane_m2`` they stand 2.0 um apart, which breaks that rule
+(README, Known issues). Stripes run on TopMetal1 (vertical) and TopMetal2 (horizontal),
 with Metal5 stripes (horizontal) below them and Metal1 follow-pin rails for
 the cells. The core's Metal5 stripes are 1.2 um wide, 75.6 um apart for
 each net and centred between two rails, and the rails reach TopMetal1

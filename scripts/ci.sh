@@ -85,7 +85,7 @@ step 4lane_m2_cases make 4lane-m2-cases-check
         --early build/rnc_chip_4lane/3_place.odb
 } &
 
-# revision 2 is placed only as the ECO on release 1.3, so its early run
+# revision 2 is placed only as the ECO on rnc_chip, so its early run
 # takes its synthesized netlist. Both make targets check the copy's stamp, so
 # they run one after the other.
 {

@@ -2,14 +2,14 @@ include = "signoff/rnc_chip.limits.toml"
 design = "eco/rev2_design.json"
 patience = 4
 
-# release 1.4: revision 2, the divergence guard, with ID 0x524E4305, made
-# on the routed release 1.3 database (Herblay-RNC revision 2 ECO)
+# revision 2, the divergence guard, with ID 0x524E4305 (that of release
+# 1.4), made on the routed rnc_chip database (Herblay-RNC revision 2 ECO)
 [files]
 synth = "build/rnc_chip_rev2/1_synth.v"
 odb = "build/rnc_chip_rev2/6_final.odb"
 gds = "build/rnc_chip_rev2/6_final.gds"
 
-# the start is the routed and repaired release 1.3 database before fill
+# the start is the routed and repaired rnc_chip database before fill
 [frozen]
 start = "build/rnc_chip/5_3_eco.odb"
 keep = ["placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -21,7 +21,7 @@ reason = "the five registers of revision 2 are new sinks on leaf nets of the exi
 # the ECO's own targets
 # the patch is 5 registers and 46 gates, and three buffers keep the
 # registers it reads to the fanout limit of 8 (rd_req, wr_addr[0] and
-# wr_valid drive 7 or 8 loads on the release 1.3 database); the start cells
+# wr_valid drive 7 or 8 loads on the rnc_chip database); the start cells
 # are do-not-touch, so a repair round could add no other cell
 [[goal]]
 figure = "cells_added"
