@@ -48,7 +48,7 @@ verdict() {
     fi
 }
 
-# the derivative's layout is built beside rnc_chip's, both flows pinned
+# the derivative's layout is built beside release 1.3's, both flows pinned
 # to eight threads, and its sign-off starts as soon as its layout is done
 if wanted rnc_chip_4lane; then
     rm -f $d4/logs/flow.status
@@ -69,7 +69,7 @@ fi
 if wanted rnc_chip || wanted rnc_chip_rev2; then
     step flow make gds
     if [[ $failed == *flow* ]]; then
-        echo "no final layout of rnc_chip"
+        echo "no final layout of release 1.3"
         levels=${levels/rnc_chip_rev2/}
         levels=${levels/rnc_chip /}
     fi
@@ -105,7 +105,7 @@ if wanted rnc_chip_4lane_m2; then
     m2_start=$SECONDS
 fi
 
-# rnc_chip: the sign-off command beside the own checks, which read the
+# release 1.3: the sign-off command beside the own checks, which read the
 # same final database and GDS; the revision 2 layout is built meanwhile
 if wanted rnc_chip; then
     verdict_log=$build/logs/signoff_run.log
