@@ -397,7 +397,7 @@ reach that check.
      - 782,524 / 783,251 / 908,006 / 908,006
    * - TopMetal2 wide-line space: core rings 5.0 um apart, rnc_chip laid out again and the revision 2 ECO made on it, with --record and own checks (tm2_space.rst)
      - dcc3b43
-     - sealed, filled GDS; SIGNOFF PASS on both, 29 and 30 passed; TM2.bR 0 markers (2 on release 1.3's grid and on releases 2.3 and 2.4)
+     - sealed, filled GDS; SIGNOFF PASS on both, 29 and 30 passed; TM2.bR 0 markers (2 on each of releases 1.3, 2.3 and 2.4)
      - +0.204 / +0.202
      - 0
      - +0.052 / +0.052 fast

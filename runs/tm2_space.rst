@@ -80,16 +80,21 @@ Before the mend
    * - layout
      - markers
      - places (um)
-   * - ``rnc_chip`` (release 1.3), TopMetal2 of the power grid stage (2_3_pdn.odb, streamed alone)
+   * - ``rnc_chip`` (release 1.3), sealed and filled GDS
      - 2
      - (1117.20, 347.38) and (1117.20, 1886.60), space 2.00 um over 1,537.64 um
    * - ``rnc_chip_4lane`` (release 2.3), sealed and filled GDS
      - 2
      - (1181.28, 347.38) and (1181.28, 2015.12), space 2.00 um over 1,665.80 um
+   * - ``rnc_chip_4lane_m2`` (release 2.4), sealed and filled GDS
+     - 2
+     - (1181.28, 347.38) and (1181.28, 2015.12), space 2.00 um over 1,665.80 um
 
-The deck ran on the streamed TopMetal2 alone for the power grid stage and
-on the whole GDS otherwise. Releases 1.0, 1.1 and 1.4 have the same ring
-settings and were not run.
+``make gds`` and ``make 4lane-gds`` in a clean clone of commit 3a5660c,
+with a build folder of its own, built the two GDS files, and ``make
+4lane-m2-gds`` the GDS of release 2.4, which gave the same 2 places as
+release 2.3. Releases 1.0, 1.1 and 1.4 have the same ring settings and were
+not run.
 
 The mend
 --------
